@@ -245,7 +245,7 @@ $(TOP)/4_place.odb: $(TOP)/place.sha
 
 # Clock tree
 $(TOP)/cts.sha: $(TOP)/4_place.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/cts_top.tcl flow/clock.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
+	@$(HASH) $@ $< $(PART_VIEWS) flow/cts_top.tcl flow/clock.tcl flow/blocks.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sha
 	$(call run,$(TOP),cts,$(TOP_ROUTE_ENV) $(OPENROAD) flow/cts_top.tcl)

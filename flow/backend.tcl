@@ -124,11 +124,37 @@ proc route_violations {file} {
 # stage writes its database before it calls this.
 proc write_parasitics {prefix} {
   global kit_dir
+  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   foreach corner {ss tt ff} {
     write_spef ${prefix}_$corner.spef
   }
+}
+
+# The extractor takes each via's resistance from the technology, whose LEF
+# gives none, so the SPEF had no via resistance and read setup 17 ps better
+# than the sign-off's extraction on the routed partition. The kit's RC
+# settings give V1 to V8 in kilo-ohms a cut; V9, which they leave out, takes
+# V8's value.
+proc set_cut_resistances {} {
+  global kit_dir
+  set tech [ord::get_db_tech]
+  set channel [open $kit_dir/setRC.tcl]
+  set last 0
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(V[0-9])\s+-resistance\s+([-0-9.eE+]+)} $line -> via kilo_ohms]} {
+      set last [expr {1000.0 * $kilo_ohms}]
+      [$tech findLayer $via] setResistance $last
+      incr count
+    }
+  }
+  close $channel
+  if {$count != 8} {
+    utl::error FLW 75 "the kit's RC settings give $count via resistances, not 8"
+  }
+  [$tech findLayer V9] setResistance $last
 }
 
 proc read_parasitics {prefix {corners {ss ff}}} {
@@ -165,61 +191,4 @@ proc place_fillers {} {
   }
   filler_placement $fillers
   global_connect
-}
-
-# Every signal net's pins with their places, for finding the nets that an
-# ECO changed
-proc net_pins {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
-# Each hardened block's clock: the arrival at its pin and its own latency
-# from its timing view, against the mean arrival at this level's registers
-proc report_block_clocks {stage master clock} {
-  global report_dir
-  lassign [::clock_arrival::measure $clock] name pins means
-  utl::teeFileBegin $report_dir/${stage}_block_clocks.txt
-  puts "$master copies on $clock, ps: pin arrival, latency inside (view), their sum, and this level's register mean"
-  foreach corner {ss ff} {
-    set inside [block_clock_latency $master $clock $corner]
-    set mean [expr {1e12 * [dict get $means $corner]}]
-    foreach inst [get_cells -filter "ref_name == $master"] {
-      set pin [get_pins [get_full_name $inst]/$clock]
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      set arrival [expr {1e12 * [dict get $times $clock $corner]}]
-      puts [format "%-4s %-10s %8.1f %8.1f %8.1f %8.1f" $corner [get_full_name $inst] $arrival $inside \
-        [expr {$arrival + $inside}] $mean]
-    }
-  }
-  utl::teeFileEnd
-}
-
-# The max_clock_tree_path of a block's clock pin in its view of one corner
-proc block_clock_latency {master clock corner} {
-  foreach folder [block_view_folders] {
-    set file $folder/${master}_$corner.lib
-    if {![file exists $file]} {
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$clock\")" $text]
-    if {$start >= 0 && [regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
-      return $latency
-    }
-  }
-  utl::error FLW 74 "no view of $master at $corner gives the latency of $clock"
 }

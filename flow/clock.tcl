@@ -141,6 +141,35 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
+# The buffers from a clock port to the first net that branches, with their
+# places, as lines of text
+proc clock_trunk {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set lines [list "$port trunk, from the port to the first branch (um)"]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      lappend lines "[$net getName] branches to [llength $loads] loads"
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    lappend lines [format "%-32s %-22s %8.1f %8.1f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set net [$output getNet]
+  }
+  return [join $lines \n]
+}
+
 # The mean insertion at the registers (SS) against its target
 proc check_insertion {clock target_ps} {
   lassign [::clock_arrival::measure $clock] name pins means

@@ -27,10 +27,14 @@ export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PART_INSERTION_TARGET_PS ?= 320
 
-# Timing repair after the tree and in the ECO, in ps. The hold margin covers
-# the 4 to 6 ps by which hold inside a partition reads worse in flat timing.
-export SETUP_MARGIN_PS ?= 0
-export HOLD_MARGIN_PS ?= 10
+# Timing repair after the tree and at global route, in ps. Detailed routing
+# cost the partition about 30 ps of setup against the global route's
+# estimate, so repair aims that far above zero. The hold margin covers the 4
+# to 6 ps by which hold inside a partition reads worse in flat timing, and
+# what routing takes off.
+export SETUP_MARGIN_PS ?= 30
+export HOLD_MARGIN_PS ?= 15
+export SLEW_MARGIN_PCT ?= 20
 
 # Routing layers: signals from M2, clocks from M4, up to M6 in the partition
 # and M7 at the top. M8 and M9 carry only the supply mesh.
@@ -44,5 +48,5 @@ FLOW_SETTINGS := VT_FLAVOURS SYNTH_VT_FLAVOURS SYNTH_PERIOD_PS PART_UTILISATION 
 
 # Stages from the clock tree on hash these as well
 BACKEND_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS \
-	SETUP_MARGIN_PS HOLD_MARGIN_PS PART_ROUTE_TOP TOP_ROUTE_TOP ROUTE_ADJUSTMENT \
+	SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT PART_ROUTE_TOP TOP_ROUTE_TOP ROUTE_ADJUSTMENT \
 	DETAILED_ROUTE_ITERATIONS

@@ -5,7 +5,6 @@ source flow/backend.tcl
 
 load_stage $result_dir/5_route.odb
 set ::clock_tree_built 1
-set_dont_use $dont_use_cells
 
 # The port delays count from the register nearest the mean clock arrival,
 # which needs the extracted wires, and a load set after the SPEF is timed

@@ -28,4 +28,4 @@ read_parasitics $result_dir/6_final
 # Reports
 report_cells final
 report_stage_timing final
-report_clock_tree final [get_full_name [all_clocks]]
+report_clock_tree final [lmap clock [all_clocks] {get_full_name $clock}]

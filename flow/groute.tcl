@@ -29,7 +29,7 @@ write_congestion groute_first $route_log
 estimate_parasitics -global_routing
 read_constraints $::env(SDC)
 report_stage_timing groute_before_repair
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
   -repair_tns 100
 global_route -start_incremental
@@ -55,6 +55,6 @@ if {$overflow > 0} {
 # Reports
 report_cells groute
 report_stage_timing groute
-report_clock_tree groute [get_full_name [all_clocks]]
+report_clock_tree groute [lmap clock [all_clocks] {get_full_name $clock}]
 
 write_db $result_dir/5_1_groute.odb

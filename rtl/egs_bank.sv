@@ -2,7 +2,8 @@
 // A request is registered at E3, gets its four check bytes (and any injected
 // flips) on the way to the macros, and only its group's macros are enabled.
 // The read word is muxed into E5, decoded, and leaves as the corrected row at
-// E6. Only lookups are checked and counted, because a write slot also reads.
+// E6; the corrected count event follows at E7. Only lookups are checked and
+// counted, because a write slot also reads.
 module egs_bank
   import egs_pkg::*;
 (
@@ -166,7 +167,9 @@ module egs_bank
     );
   end
 
-  // E6 row and events
+  // E6 row, flag and each code word's outcome
+  logic [CODE_WORDS-1:0] corrected_e6;
+
   always_ff @(posedge clk) begin
     rd_row <= corrected_row;
   end
@@ -174,10 +177,21 @@ module egs_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_uncorrectable <= 1'b0;
-      corrected_event <= 1'b0;
+      corrected_e6 <= '0;
     end else begin
       rd_uncorrectable <= lookup_e5 && |word_uncorrectable;
-      corrected_event <= lookup_e5 && |word_corrected && !(|word_uncorrectable);
+      corrected_e6 <= {CODE_WORDS{lookup_e5}} & word_corrected;
+    end
+  end
+
+  // E7 count event. The count is formed a stage after the flag, since the
+  // decode and the OR over four code words in one cycle missed setup at the
+  // slow corner in the first routed partition.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_event <= 1'b0;
+    end else begin
+      corrected_event <= |corrected_e6 && !rd_uncorrectable;
     end
   end
 

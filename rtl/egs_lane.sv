@@ -140,47 +140,105 @@ module egs_lane
     operand_select <= {ACC_SETS{!first_e8}} & set_next;
   end
 
-  // Free sets. pool_grant comes unregistered from the spine's grant register,
-  // so a set captured at the last edge is free in this cycle and a new bag can
-  // take it at this edge.
+  // Free sets and the next state of the set bookkeeping. pool_grant comes
+  // unregistered from the spine's grant register, so a set captured at the
+  // last edge is free in this cycle and a new bag can take it at this edge.
+  // The grant arrives late, so everything that it decides is formed twice
+  // from registers, once for each value of the release, and the release
+  // picks one of the two just ahead of the registers.
   logic [ACC_SETS-1:0] set_full;
   logic [SET_BITS-1:0] queue [ACC_SETS];
+  logic [COUNT_BITS-1:0] queue_count;
   logic                release_set;
-  logic [ACC_SETS-1:0] released;
-  logic [ACC_SETS-1:0] free;
-  logic [ACC_SETS-1:0] take;
-  logic                any_free;
-
-  assign pool_valid = |set_full;
-  assign release_set = pool_grant && pool_valid;
-
-  for (genvar set = 0; set < ACC_SETS; set++) begin : g_free
-    localparam logic [SET_BITS-1:0] SET = set;
-    assign released[set] = release_set && queue[0] == SET;
-    assign free[set] = !set_full[set] || released[set];
-  end
-
-  always_comb begin
-    any_free = 1'b0;
-    for (int set = 0; set < ACC_SETS; set++) begin
-      take[set] = free[set] && !any_free;
-      any_free = any_free || free[set];
-    end
-  end
-
-  // E10 set loads
   logic [ACC_SETS-1:0] current_set;
   logic                discarding;
   logic                start_bag;
   logic                extend_bag;
-  logic [ACC_SETS-1:0] load;
-  logic [ACC_SETS-1:0] fill;
 
+  assign pool_valid = |set_full;
+  assign release_set = pool_grant && pool_valid;
   assign start_bag = valid_e9 && first_e9;
   assign extend_bag = valid_e9 && !first_e9 && !discarding;
-  assign set_next = start_bag ? take : current_set;
-  assign load = {ACC_SETS{start_bag}} & take | {ACC_SETS{extend_bag}} & current_set;
-  assign fill = {ACC_SETS{last_e9}} & load;
+
+  logic [1:0][ACC_SETS-1:0]               free_r;
+  logic [1:0][ACC_SETS-1:0]               take_r;
+  logic [1:0]                             any_free_r;
+  logic [1:0][ACC_SETS-1:0]               set_next_r;
+  logic [1:0][ACC_SETS-1:0]               load_r;
+  logic [1:0][ACC_SETS-1:0]               fill_r;
+  logic [1:0][ACC_SETS-1:0]               set_full_r;
+  logic [1:0][ACC_SETS-1:0][SET_BITS-1:0] queue_next_r;
+  logic [1:0][COUNT_BITS-1:0]             queue_count_r;
+  logic [1:0][ACC_SETS-1:0]               shown_next_r;
+
+  for (genvar r = 0; r < 2; r++) begin : g_release
+    logic [ACC_SETS-1:0]   released;
+    logic [COUNT_BITS-1:0] queue_tail;
+    logic                  queue_push;
+    logic [SET_BITS-1:0]   fill_index;
+
+    for (genvar set = 0; set < ACC_SETS; set++) begin : g_free
+      localparam logic [SET_BITS-1:0] SET = set;
+      assign released[set] = r == 1 && queue[0] == SET;
+      assign free_r[r][set] = !set_full[set] || released[set];
+    end
+
+    always_comb begin
+      any_free_r[r] = 1'b0;
+      for (int set = 0; set < ACC_SETS; set++) begin
+        take_r[r][set] = free_r[r][set] && !any_free_r[r];
+        any_free_r[r] = any_free_r[r] || free_r[r][set];
+      end
+    end
+
+    // E10 set loads
+    assign set_next_r[r] = start_bag ? take_r[r] : current_set;
+    assign load_r[r] = {ACC_SETS{start_bag}} & take_r[r] | {ACC_SETS{extend_bag}} & current_set;
+    assign fill_r[r] = {ACC_SETS{last_e9}} & load_r[r];
+    assign set_full_r[r] = set_full & ~released | fill_r[r];
+
+    // Order of full sets, oldest at the head
+    assign queue_push = |fill_r[r];
+    assign queue_tail = queue_count - COUNT_BITS'(r);
+    assign queue_count_r[r] = queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(r);
+
+    always_comb begin
+      fill_index = '0;
+      for (int set = 0; set < ACC_SETS; set++) begin
+        fill_index = fill_index | {SET_BITS{fill_r[r][set]}} & SET_BITS'(set);
+      end
+    end
+
+    for (genvar entry = 0; entry < ACC_SETS; entry++) begin : g_queue
+      localparam logic [COUNT_BITS-1:0] ENTRY = entry;
+      logic [SET_BITS-1:0] shifted;
+
+      if (r == 1 && entry + 1 < ACC_SETS) begin : g_shift
+        assign shifted = queue[entry + 1];
+      end else begin : g_keep
+        assign shifted = queue[entry];
+      end
+
+      assign queue_next_r[r][entry] = queue_push && queue_tail == ENTRY ? fill_index : shifted;
+    end
+
+    for (genvar set = 0; set < ACC_SETS; set++) begin : g_shown
+      localparam logic [SET_BITS-1:0] SET = set;
+      assign shown_next_r[r][set] = queue_next_r[r][0] == SET;
+    end
+  end
+
+  // The release picks
+  logic                any_free;
+  logic [ACC_SETS-1:0] load;
+  logic [ACC_SETS-1:0] fill;
+  logic [ACC_SETS-1:0] shown_next;
+
+  assign any_free = any_free_r[release_set];
+  assign set_next = set_next_r[release_set];
+  assign load = load_r[release_set];
+  assign fill = fill_r[release_set];
+  assign shown_next = shown_next_r[release_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,9 +264,27 @@ module egs_lane
       pool_filled <= 1'b0;
       discarded_event <= 1'b0;
     end else begin
-      set_full <= set_full & ~released | fill;
+      set_full <= set_full_r[release_set];
       pool_filled <= |fill;
       discarded_event <= start_bag && !any_free;
+    end
+  end
+
+  for (genvar entry = 0; entry < ACC_SETS; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue[entry] <= '0;
+      end else begin
+        queue[entry] <= queue_next_r[release_set][entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_r[release_set];
     end
   end
 
@@ -267,62 +343,10 @@ module egs_lane
     assign set_error[set] = error;
   end
 
-  // Order of full sets, oldest at the head
-  logic [COUNT_BITS-1:0] queue_count;
-  logic [COUNT_BITS-1:0] queue_tail;
-  logic                  queue_push;
-  logic [SET_BITS-1:0]   fill_index;
-  logic [SET_BITS-1:0]   queue_next [ACC_SETS];
-
-  assign queue_push = |fill;
-  assign queue_tail = queue_count - COUNT_BITS'(release_set);
-
-  always_comb begin
-    fill_index = '0;
-    for (int set = 0; set < ACC_SETS; set++) begin
-      fill_index = fill_index | {SET_BITS{fill[set]}} & SET_BITS'(set);
-    end
-  end
-
-  for (genvar entry = 0; entry < ACC_SETS; entry++) begin : g_queue
-    localparam logic [COUNT_BITS-1:0] ENTRY = entry;
-    logic [SET_BITS-1:0] shifted;
-
-    if (entry + 1 < ACC_SETS) begin : g_shift
-      assign shifted = release_set ? queue[entry + 1] : queue[entry];
-    end else begin : g_top
-      assign shifted = queue[entry];
-    end
-
-    assign queue_next[entry] = queue_push && queue_tail == ENTRY ? fill_index : shifted;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue[entry] <= '0;
-      end else begin
-        queue[entry] <= queue_next[entry];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(release_set);
-    end
-  end
-
   // Shown set select, one register copy for each element. A single select
   // fanning out to all 768 pool bits missed the pool output budget, and the
   // copies are kept because synthesis would merge them again.
-  logic [ACC_SETS-1:0]               shown_next;
   logic [ELEMENTS-1:0][ACC_SETS-1:0] shown_select;
-
-  for (genvar set = 0; set < ACC_SETS; set++) begin : g_shown
-    localparam logic [SET_BITS-1:0] SET = set;
-    assign shown_next[set] = queue_next[0] == SET;
-  end
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : g_select
     (* keep *)
