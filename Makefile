@@ -9,6 +9,7 @@ include flow/config.mk
 
 THREADS ?= 8
 export THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 
 BUILD := build
 PART := $(BUILD)/egs_part
@@ -18,6 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SETTINGS = $(foreach name,$(FLOW_SETTINGS),--setting '$(name)=$($(name))')
 BACKEND = $(SETTINGS) $(foreach name,$(BACKEND_SETTINGS),--setting '$(name)=$($(name))')
+ECO = $(BACKEND) $(foreach name,$(ECO_SETTINGS),--setting '$(name)=$($(name))')
 COMMON_TCL := flow/kit.tcl flow/common.tcl
 
 PART_RTL := $(shell python3 scripts/rtl_files.py egs_part 2>/dev/null)
@@ -174,7 +176,7 @@ $(PART)/5_route.odb: $(PART)/route.sha
 
 # ECO on the routed database, timed with its own extraction
 $(PART)/eco.sha: $(PART)/5_route.odb FORCE
-	@$(HASH) $@ $< flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) $(BACKEND)
+	@$(HASH) $@ $< flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) $(ECO)
 
 $(PART)/5_eco.odb: $(PART)/eco.sha
 	$(call run,$(PART),eco_extract,$(PART_ROUTE_ENV) STAGE_DB=$(PART)/5_route.odb \
@@ -265,7 +267,7 @@ $(TOP)/5_route.odb: $(TOP)/route.sha
 
 # ECO on the routed database, timed with its own extraction
 $(TOP)/eco.sha: $(TOP)/5_route.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
+	@$(HASH) $@ $< $(PART_VIEWS) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(TOP_SDC) $(ECO)
 
 $(TOP)/5_eco.odb: $(TOP)/eco.sha
 	$(call run,$(TOP),eco_extract,$(TOP_ROUTE_ENV) STAGE_DB=$(TOP)/5_route.odb \
@@ -296,19 +298,23 @@ FORCE:
 # Continuous integration: the README's test command
 FLOORPLAN_TARGETS := UTILISATION=0.56 UTILISATION_TOLERANCE=2 MAX_CHAIN=1000 \
 	PART_CHAINS=$(shell sed -n 's/.*localparam int PART_CHAINS = \([0-9]*\);.*/\1/p' rtl/egs_pkg.sv) \
-	TOP_LAYER=M6 SLVT_SHARE=35 MAX_CHANNEL=10
+	TOP_LAYER=M6 SLVT_SHARE=35 MAX_CHANNEL=10 FLOW_TOP_LAYER=$(PART_ROUTE_TOP)
 CI := $(BUILD)/ci
-SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-bench ci-model ci-early check-floorplan check-floorplan-fault
+.PHONY: ci ci-bench ci-model ci-early ci-bumps check-floorplan check-floorplan-fault
 
-ci: ci-model ci-bench ci-flow check-floorplan check-floorplan-fault ci-early
+ci: ci-model ci-bench ci-flow check-floorplan check-floorplan-fault ci-early ci-bumps
 	@echo "ci: all checks passed"
 
-# Bench, mutants and lock on both levels
+# Lock, bench, coverage and mutants on both levels
 ci-bench:
-	signoff run signoff/egs_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/egs_part
-	signoff run signoff/egs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/egs_top
+	signoff run signoff/egs_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/egs_part
+	signoff run signoff/egs_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/egs_top
+
+# The committed bump file against the top's grid, floorplanned on the placed
+# partition's views so that CI routes nothing
+ci-bumps:
+	$(MAKE) --no-print-directory bumps-check TOP_VIEWS=$(PART)/views_placed
 
 # Reference model and the pool arbiter search
 ci-model:
@@ -364,11 +370,12 @@ define expect_fail
 	@echo "$(1): the check fails on the damaged input, as it must"
 endef
 
-.PHONY: own-checks scan-shift four-state clock-report flat-timing check-channels \
+.PHONY: own-checks scan-shift four-state clock-report flat-timing check-channels scan-in-loads scan-in-loads-fault \
 	scan-shift-fault four-state-fault clock-report-fault flat-timing-fault check-channels-fault
 
-OWN_CHECKS := scan-shift four-state clock-report flat-timing check-channels
-OWN_FAULTS := scan-shift-fault four-state-fault clock-report-fault flat-timing-fault check-channels-fault
+OWN_CHECKS := scan-shift scan-in-loads four-state clock-report flat-timing check-channels
+OWN_FAULTS := scan-shift-fault scan-in-loads-fault four-state-fault clock-report-fault flat-timing-fault \
+	check-channels-fault
 
 # Every check and every fault test, each run whatever the others gave
 own-checks:
@@ -391,6 +398,21 @@ scan-shift-fault: $(PART_NETLIST_OWN)
 	$(call expect_fail,scan-shift-fault,$(OWN)/fault/scan_shift.log,\
 	  python3 scripts/scan_shift.py $(OWN)/fault/scan_part.v --models $(SRAM_MODELS) --work $(OWN)/fault/scan_shift,\
 	  "is on 0 chains" "wrong bits at the end")
+
+# Each scan input reaches one scan input pin through buffers alone, which
+# proves the top's cut of the scan_in setup paths at the core period
+scan-in-loads:
+	@status=0; for level in egs_part egs_top; do \
+	  env ODB=$(BUILD)/$$level/$(OWN_STAGE).odb $(OPENROAD) scripts/scan_in_loads.tcl || status=1; done; \
+	exit $$status
+
+scan-in-loads-fault:
+	@mkdir -p $(OWN)/fault
+	env ODB=$(PART)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/scan_in.odb $(OPENROAD) tests/cases/damage_scan_in.tcl \
+	  > $(OWN)/fault/damage_scan_in.log 2>&1 || { tail -5 $(OWN)/fault/damage_scan_in.log; exit 1; }
+	$(call expect_fail,scan-in-loads-fault,$(OWN)/fault/scan_in_loads.log,\
+	  env ODB=$(OWN)/fault/scan_in.odb $(OPENROAD) scripts/scan_in_loads.tcl,\
+	  "which is no scan input")
 
 # Four-state simulation from an unknown start: the RTL and the synthesised netlists
 four-state:
@@ -468,3 +490,70 @@ check-channels-fault:
 	$(call expect_fail,check-channels-fault,$(OWN)/fault/channel_check.log,\
 	  env ODB=$(OWN)/fault/channel.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "west channel between the pairs .* limit" "east channel between the pairs .* limit")
+
+# Sign-off: both levels to GDS with the partition's views, the command on each
+# level, then the own checks and the floorplan check on the final databases.
+# Every step runs whatever the others gave. SIGNOFF OPEN exits 0, so a level
+# whose misses are all pending passes here, and its verdict is printed.
+SIGNOFF := $(BUILD)/signoff
+SIGNOFF_STEPS := final signoff-part signoff-top own-checks check-floorplan-final
+
+.PHONY: signoff signoff-part signoff-top check-floorplan-final handoff bumps bumps-check
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory -k $$step OWN_STAGE=6_final || failed="$$failed $$step"; done; \
+	for level in egs_part egs_top; do \
+	  grep -h "^SIGNOFF " $(SIGNOFF)/$$level.log 2>/dev/null || echo "$$level: no verdict"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: no step failed"
+
+signoff-part signoff-top: signoff-%:
+	@mkdir -p $(SIGNOFF)
+	@{ signoff run signoff/egs_$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF)/egs_$* 2>&1; echo $$? > $(SIGNOFF)/egs_$*.status; } \
+	  | tee $(SIGNOFF)/egs_$*.log
+	@exit $$(cat $(SIGNOFF)/egs_$*.status)
+
+check-floorplan-final:
+	@status=0; for level in egs_part egs_top; do \
+	  env ODB=$(BUILD)/$$level/6_final.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl || status=1; done; \
+	exit $$status
+
+# Hand-off views, copied from the build under their delivered names, with the
+# flat netlist of the slice and a manifest. The build is not remade here.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(TOP)/6_final.gds:egs_top.gds $(PART)/6_final.gds:egs_part.gds \
+	$(PART)/views/egs_part.lef:egs_part.lef \
+	$(foreach corner,ss tt ff,$(PART)/views/egs_part_$(corner).lib:egs_part_$(corner).lib) \
+	$(TOP)/6_final.v:egs_top.v $(PART)/6_final.v:egs_part.v \
+	$(foreach level,egs_top egs_part,$(foreach corner,ss tt ff,$(BUILD)/$(level)/6_final_$(corner).spef:$(level)_$(corner).spef)) \
+	$(foreach level,egs_top egs_part,$(foreach mode,func shift,flow/sdc/$(level)_$(mode).sdc:$(level)_$(mode).sdc))
+
+handoff:
+	@missing=""; for pair in $(HANDOFF_FILES); do \
+	  test -f $${pair%%:*} || missing="$$missing $${pair%%:*}"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing, run make signoff first:"; \
+	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
+	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit to record"; exit 1; }; \
+	tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo dirty); \
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	for pair in $(HANDOFF_FILES); do cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; done && \
+	env TOP_NETLIST=$(HANDOFF)/egs_top.v PART_NETLIST=$(HANDOFF)/egs_part.v OUT=$(HANDOFF)/egs_top_flat.v \
+	  yosys -q -c scripts/flat_netlist.tcl > $(BUILD)/handoff_flat.log 2>&1 \
+	  || { echo "handoff: flat netlist failed"; tail -5 $(BUILD)/handoff_flat.log; rm -rf $(HANDOFF); exit 1; }; \
+	cd $(HANDOFF) && { echo "# Raichur-EGS hand-off views and their SHA-256"; \
+	  echo "# commit $$commit, tree $$tree"; sha256sum $$(ls | grep -vx MANIFEST.txt); } > MANIFEST.txt && \
+	echo "handoff: $$(ls | wc -l) files in $(HANDOFF), commit $$commit, tree $$tree"
+
+# Bump feed points of the top's IR analysis, from its power grid
+BUMPS := signoff/egs_top_bumps.toml
+
+bumps: $(TOP)/3_pdn.odb
+	env ODB=$< OUT=$(BUMPS) $(OPENROAD) scripts/bump_sources.tcl
+
+bumps-check: $(TOP)/3_pdn.odb
+	@mkdir -p $(CI)
+	env ODB=$< OUT=$(CI)/egs_top_bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	@diff $(BUMPS) $(CI)/egs_top_bumps.toml > $(CI)/bumps.diff \
+	  || { head -10 $(CI)/bumps.diff; echo "bumps-check: $(BUMPS) differs from the grid's bumps, run make bumps"; exit 1; }
+	@echo "bumps-check: $(BUMPS) matches the grid"

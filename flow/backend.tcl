@@ -124,37 +124,11 @@ proc route_violations {file} {
 # stage writes its database before it calls this.
 proc write_parasitics {prefix} {
   global kit_dir
-  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   foreach corner {ss tt ff} {
     write_spef ${prefix}_$corner.spef
   }
-}
-
-# The extractor takes each via's resistance from the technology, whose LEF
-# gives none, so the SPEF had no via resistance and read setup 17 ps better
-# than the sign-off's extraction on the routed partition. The kit's RC
-# settings give V1 to V8 in kilo-ohms a cut; V9, which they leave out, takes
-# V8's value.
-proc set_cut_resistances {} {
-  global kit_dir
-  set tech [ord::get_db_tech]
-  set channel [open $kit_dir/setRC.tcl]
-  set last 0
-  set count 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(V[0-9])\s+-resistance\s+([-0-9.eE+]+)} $line -> via kilo_ohms]} {
-      set last [expr {1000.0 * $kilo_ohms}]
-      [$tech findLayer $via] setResistance $last
-      incr count
-    }
-  }
-  close $channel
-  if {$count != 8} {
-    utl::error FLW 75 "the kit's RC settings give $count via resistances, not 8"
-  }
-  [$tech findLayer V9] setResistance $last
 }
 
 proc read_parasitics {prefix {corners {ss ff}}} {

@@ -36,6 +36,11 @@ export SETUP_MARGIN_PS ?= 30
 export HOLD_MARGIN_PS ?= 15
 export SLEW_MARGIN_PCT ?= 20
 
+# The ECO's threshold swaps keep this much slack of the other check on each
+# swapped cell, and aim hold this far above zero, in ps
+export ECO_GUARD_PS ?= 20
+export ECO_HOLD_TARGET_PS ?= 8
+
 # Routing layers: signals from M2, clocks from M4, up to M6 in the partition
 # and M7 at the top. M8 and M9 carry only the supply mesh.
 export PART_ROUTE_TOP ?= M6
@@ -50,3 +55,6 @@ FLOW_SETTINGS := VT_FLAVOURS SYNTH_VT_FLAVOURS SYNTH_PERIOD_PS PART_UTILISATION 
 BACKEND_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS \
 	SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT PART_ROUTE_TOP TOP_ROUTE_TOP ROUTE_ADJUSTMENT \
 	DETAILED_ROUTE_ITERATIONS
+
+# The ECO stage hashes these as well
+ECO_SETTINGS := ECO_GUARD_PS ECO_HOLD_TARGET_PS

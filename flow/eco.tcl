@@ -1,4 +1,4 @@
-# Last timing fixes on the routed database, timed with its extracted parasitics
+# Last timing fixes on the routed database, by threshold swaps
 source flow/common.tcl
 source flow/reports.tcl
 source flow/backend.tcl
@@ -14,13 +14,124 @@ read_parasitics $result_dir/eco/5_route
 read_constraints $::env(SDC)
 read_parasitics $result_dir/eco/5_route
 report_stage_timing eco_before
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
 
-# Repair
-# No repair runs here yet. On this routed database repair_timing stops with
-# RSZ-0074 once global routing is reopened, and crashes in its setup repair
-# with threshold swaps alone, so the stage records the extracted slack and
-# passes the database on unchanged.
-write_report eco_summary.txt [format "%s ECO: no change; setup %.1f ps, hold %.1f ps with extracted parasitics" \
-  $design [worst_slack -max] [worst_slack -min]]
+# Swaps
+# The kit's three flavours of a cell share one layout and differ only in
+# their threshold implant, so a swap leaves every wire and the extracted
+# parasitics as they are and needs no routing. Repair that adds or moves
+# cells reopened the router over the whole block (26 minutes at 4 threads)
+# and, timed without wires on the changed nets, lost 60 ps of setup. A hold
+# miss takes the next slower flavour on its path's cells that have setup
+# slack to spare, a setup miss the next faster one on cells with hold slack.
+set guard_ps $::env(ECO_GUARD_PS)
+set slower {SL L L R}
+set faster {R L L SL}
+set swaps {}
+
+proc flavour_swap {inst order} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem tag]} {
+    return ""
+  }
+  if {![dict exists $order $tag]} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$stem[dict get $order $tag]]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+# The cells of a path from its launching register to the last gate before
+# the capturing one, which find_timing_paths lists from the end backwards
+proc path_cells {end} {
+  set cells {}
+  set pins [[$end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+    if {[get_property $pin direction] eq "input" && [regexp {^(SDF|DFF|ICG)} [get_property $inst ref_name]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc output_slack {name delay} {
+  set worst ""
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set value [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
+  global swaps
+  set other_before [worst_slack [expr {$guard_delay eq "max" ? "-max" : "-min"}]]
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $target_ps \
+      -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    # A swap rebuilds the timing graph under the paths found, so their cells
+    # are listed by name before any swap
+    set count [llength $ends]
+    set paths [lmap end $ends {path_cells $end}]
+    unset ends
+    set changed 0
+    foreach cells $paths {
+      foreach name $cells {
+        set slack [output_slack $name $guard_delay]
+        if {$slack eq "" || $slack < $guard_ps} {
+          continue
+        }
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set cell [flavour_swap $inst $order]
+        if {$cell eq ""} {
+          continue
+        }
+        replace_cell $inst $cell
+        # A swap that takes the other check below the guard goes back
+        set after [output_slack $name $guard_delay]
+        if {$after < min($guard_ps, $other_before)} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        lappend swaps "$name $master [get_property $inst ref_name]"
+        incr changed
+        break
+      }
+    }
+    puts "$delay swaps, round $round: $count failing endpoints, $changed cells swapped"
+    if {!$changed} {
+      break
+    }
+  }
+}
+
+# Hold aims above zero by the 4 to 6 ps by which hold inside the partition
+# reads worse in flat timing
+repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $guard_ps
+repair_by_swaps max ss 0 $faster min $guard_ps
+
+# Results
+write_report eco_swaps.txt [join $swaps \n]
+report_stage_timing eco_after
+write_report eco_summary.txt [format "%s ECO: %d threshold swaps; setup %.1f to %.1f ps, hold %.1f to %.1f ps with extracted parasitics" \
+  $design [llength $swaps] $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
 
 write_db $result_dir/5_eco.odb

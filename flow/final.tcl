@@ -22,7 +22,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $result_dir/6_final.v
 
 # Parasitics
+# The port delays count from the register nearest the mean clock arrival,
+# which needs the extracted wires, so the constraints are read again after
+# the SPEF, and the SPEF after them (see the ECO stage).
 write_parasitics $result_dir/6_final
+read_parasitics $result_dir/6_final
+read_constraints $::env(SDC)
 read_parasitics $result_dir/6_final
 
 # Reports

@@ -26,7 +26,7 @@ foreach file $files {
 source flow/kit.tcl
 suppress_msg 1212 1140
 
-# Libraries, netlists and parasitics, setup at SS and hold at SS and FF
+# Libraries, netlists and parasitics, setup and hold at SS and FF
 set corners {ss ff}
 define_corners {*}$corners
 foreach corner $corners {
@@ -170,11 +170,11 @@ proc pair_stages {stream bank} {
 }
 
 # Each pair's worst slack and the stage that gives it
-set checks {{setup max ss} {hold min ss} {hold min ff}}
+set checks {{setup max ss} {setup max ff} {hold min ss} {hold min ff}}
 set failures {}
 set far [dict create]
 puts "Flat timing, $mode mode: [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}], $parasitics"
-puts [format "%-6s %-4s  %-20s %-20s %-20s" stream bank "setup ss (ps)" "hold ss (ps)" "hold ff (ps)"]
+puts [format "%-6s %-4s  %-20s %-20s %-20s %-20s" stream bank "setup ss (ps)" "setup ff (ps)" "hold ss (ps)" "hold ff (ps)"]
 foreach stream {0 1 2 3} {
   foreach bank {0 1 2 3} {
     set cells {}
@@ -200,11 +200,11 @@ foreach stream {0 1 2 3} {
         lappend failures [format "stream %d bank %d %s %s %.1f ps at %s" $stream $bank $label $corner $slack $where]
       }
     }
-    puts [format "%-6s %-4s  %-20s %-20s %-20s" $stream $bank {*}$cells]
+    puts [format "%-6s %-4s  %-20s %-20s %-20s %-20s" $stream $bank {*}$cells]
   }
 }
 set far_row [lmap check $checks {shown [worst [dict get $far [lindex $check 0]/[lindex $check 2]]]}]
-puts [format "%-11s  %-20s %-20s %-20s" "far pair" {*}$far_row]
+puts [format "%-11s  %-20s %-20s %-20s %-20s" "far pair" {*}$far_row]
 
 # The whole slice
 foreach check $checks {

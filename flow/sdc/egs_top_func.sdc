@@ -80,6 +80,11 @@ set_input_delay {*}$fabric_outside -max [expr {$fabric_period / 2}] [get_ports {
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[26]}]
 set_output_delay {*}$fabric_outside -max [expr {$fabric_period / 2}] [get_ports {scan_out[26]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[26]}]
+# Each scan_in bit reaches only the SI pin of its chain's first flop, in the spine or inside a partition, and SI is
+# selected only while scan_en is 1, at the 10 ns shift clock, where the shift mode times these paths. We cut their
+# setup check at the core period and keep hold. The cut stands with scan_en held at 0 too, because the partition's
+# timing view checks its scan_in pins whatever scan_en is.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Crossings between core_clk and fab_clk
 # The clocks are asynchronous. Every path between them ends in a two-flop synchronizer, or in held AHB data that

@@ -41,7 +41,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, and the floorplan check with its own test on a damaged copy. It takes about 20 minutes on 8 threads. `make place` builds both levels through placement (about 15 minutes). Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the floorplan check with its own test on a damaged copy, and `make bumps-check`. It takes about 20 minutes on 8 threads. `make place` builds both levels through placement (about 15 minutes). Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
+
+The full sign-off run is
+
+    make signoff
+
+which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition and on the top (reports in `build/signoff/<level>/`), the own checks of `make own-checks` on the final databases, and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. The run takes hours. `THREADS` sets the flow's threads (8 by default), and `SIGNOFF_JOBS` the jobs of `signoff run`, which follow `THREADS` unless given.
+
+`make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built.
+
+| file | contents |
+|---|---|
+| `egs_top.gds` | the slice, with the partition's layout merged in |
+| `egs_part.gds`, `egs_part.lef` | the partition's layout and its abstract |
+| `egs_part_ss.lib`, `egs_part_tt.lib`, `egs_part_ff.lib` | the partition's timing model at each corner |
+| `egs_top.v`, `egs_part.v` | final netlists of the top and the partition |
+| `egs_top_flat.v` | both netlists flattened into one module `egs_top` by `scripts/flat_netlist.tcl`, with the cells and SRAMs as black boxes |
+| `egs_top_<corner>.spef`, `egs_part_<corner>.spef` (ss, tt, ff) | parasitics of each level at each corner |
+| `egs_top_<mode>.sdc`, `egs_part_<mode>.sdc` (func, shift) | constraints of each level in both modes |
+| `MANIFEST.txt` | the SHA-256 of every file, as `sha256sum -c` reads it, with the commit and whether the tree held changes that were not committed |
+
+The top's IR analysis is fed at the assumed bumps, whose points are listed in `signoff/egs_top_bumps.toml`. `make bumps` writes that file again from the top's power grid (`build/egs_top/3_pdn.odb`), and it must be rerun and committed whenever the top's outline or grid changes, because `make bumps-check` in CI fails when the committed file differs from a fresh one.
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off), OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, and the ORFS platform for ASAP7 under `$FLOW_HOME/platforms/asap7`.
 
