@@ -44,3 +44,5 @@ The 12 runs together still take about 1.4 s of simulation. The survivors that re
 - the enable of the register-access capture in the spine, whose word does not change between request and acknowledge.
 
 With three sets the top also keeps a survivor in the crossbar, where the reset term that zeroes a lane's row is redundant because the row's valid flag is cleared by the same reset. CI repeats the mutant check on every landing with the current design.
+
+At the frozen RTL (commit 0a97ba0, with the late-grant lane and the E7 corrected count) the check gave the partition 28 of 30 and 19 of 20 in control, and the top 27 of 30 and 20 of 20 in control, both above the bars. The partition's survivors were the counter's saturation constant, a bit of the order queue's written reset value (``u_lane.queue``), and the reset of the lane input's valid flag, all three of the kinds listed above. The top's list includes the crossbar's redundant row reset and the register-access capture enable.

@@ -96,6 +96,26 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not run
      - 123,442
      - 23,257
+   * - part-7, late grant and E7 count
+     - ``egs_part``
+     - ECO, GDS, sign-off
+     - +9.8
+     - 0.0
+     - +4.1 (FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 17,151
+     - 26,170
+   * - top-3, on part-7's views
+     - ``egs_top``
+     - global route, stopped in detailed placement (DPL-0036)
+     - +1.9 (after the tree)
+     - 0.0
+     - +13.2
+     - 29 before repair
+     - not run
+     - 123,416 (placed)
+     - 17,365 (placed)
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their placed views.
 
@@ -105,5 +125,7 @@ Records:
 - the partition's placement runs (``part_place.rst``)
 - the partition's clock tree and routing (``part_route.rst``)
 - the first full sign-off run of the partition (``signoff_part_1.rst``)
+- the partition's closure and its passing sign-off run (``signoff_part_2.rst``)
+- the top's clock tree and global route (``top_route.rst``)
 - the top's placement runs (``top_place.rst``)
 - the mutant runs of both levels (``mutants.rst``)

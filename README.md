@@ -4,7 +4,9 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 ![egs_top placed: four partitions around the spine](runs/egs_top_place.png)
 
-The slice is not signed off. Both levels are placed on their floorplans, and the partition has been through its clock tree and detailed routing once (0 router violations, setup -32.7 ps at SS and hold -1.4 ps at FF with the flow's own extraction). The top's tree and routing, the GDS and the full sign-off run come next, so most layout, power and hold figures are still open.
+The slice is not signed off. The partition is: its routed GDS passes the full `signoff run` (SIGNOFF PASS, run part-7, figures in `runs/signoff.csv`). The top is placed and has its clock tree, but its global route stops in detailed placement after repair, so its routing, GDS, full sign-off run and the flat timing on extracted netlists are still open.
+
+The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -14,26 +16,27 @@ The slice is not signed off. Both levels are placed on their floorplans, and the
 | latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | bench `test=latency` |
 | bench on the RTL | every run passes | 12 of 12 runs pass on both levels | signoff `bench`, CI |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | [runs/mutants.rst](runs/mutants.rst), CI |
-| partition cells | about 22,000 | 21,932 at synthesis (three accumulator sets), 26,135 placed | [runs/acc_sets.rst](runs/acc_sets.rst), run part-4 |
+| partition cells | about 22,000 | 22,091 at synthesis (three accumulator sets), 26,170 routed without taps | [runs/acc_sets.rst](runs/acc_sets.rst), run part-7 |
 | spine cells | about 16,000 | 19,277 at synthesis, 23,257 placed | run top-2 |
-| setup at SS, placed | WNS no worse than -47 ps at this stage | partition -18.2 ps, top met (+51.6 ps) | runs part-4 and top-2 |
+| setup at SS, placed | WNS no worse than -47 ps at this stage | partition +4.7 ps, top -4.6 ps | runs part-7 and top-3 |
 | partition utilisation | 56% | 56.5% | run part-4, `make check-floorplan` |
 | partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 207.360 um core) | run part-4 |
 | channel between partitions | at most 10 um | 9.960 um | run top-2 |
-| SLVT share | at most 35% of cells | partition 6.0%, spine 0.0% | runs part-4 and top-2 |
+| SLVT share | at most 35% of cells | partition 3.1% routed, spine 0.1% placed | runs part-7 and top-3 |
 | scan chains | at most 1,000 flops | partition 5 of at most 832, spine 6 of about 773 and 1 of 81 | runs part-4 and top-2 |
 | partition pins on track | all four placements | 1,673 pins on M4 and M6, on track in R0, MY, MX and R180 | `make check-floorplan` |
-| partition after routing | setup and hold met | setup -32.7 ps at SS, hold -1.4 ps at FF, 0 router violations, 0 antenna nets | run part-6, [runs/part_route.rst](runs/part_route.rst) |
-| partition sign-off | SIGNOFF PASS | FAIL: slack, 5 slews and the record miss; function, logic, layout, DRC, LVS and IR (0.64% of 1.0%) pass | [runs/signoff_part_1.rst](runs/signoff_part_1.rst) |
-| the top after routing, its IR drop, DRC and LVS, flat timing | as the specification's limits | not run yet | |
+| partition after routing | setup and hold met | setup +9.8 ps at SS, hold +4.1 ps at FF, 0 router violations, 0 antenna nets | run part-7, [runs/signoff_part_2.rst](runs/signoff_part_2.rst) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, power 78.3 mW | run part-7, [runs/signoff_part_2.rst](runs/signoff_part_2.rst) |
+| coverage | 90% of lines and branches | 100% of lines and branches on both levels | signoff `coverage`, CI |
+| the top after routing, its IR drop, DRC and LVS, flat timing | as the specification's limits | not run: global route stops in detailed placement after repair | run top-3, [runs/top_route.rst](runs/top_route.rst) |
 
 Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates. The placed figures use ideal clocks and no parasitics. The run table is [runs/runs.rst](runs/runs.rst), and the open items with their figures are in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size, the testbench (all runs pass, with the mutant bars met on both levels), the constraints of both modes, and the flow through placement at both levels, with `signoff run --early` passing on both.
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen), the testbench (all runs pass, with the mutant bars met on both levels), the constraints of both modes, the flow of the partition from synthesis to GDS and views with its ECO stage, and the partition's sign-off.
 
-Open: closing the routed partition (its worst paths end in the ECC event register), the top's clock tree and routing, GDS and the hand-off views from routed databases, the full `signoff run`, flat timing, `make signoff` with the project's own checks (`make own-checks`: scan shift through every chain, the four-state reset simulation, skew and insertion, flat timing and channel widths, each with its test on a damaged input), coverage in CI and the RTL freeze. Coverage already stands at 100% of lines and branches on both levels.
+Open: the top's routing (its global route stops in detailed placement after repair), its GDS and full `signoff run`, flat timing on the extracted netlists of both levels, and a `make signoff` run through to the end. The project's own checks (`make own-checks`) need the routed top for their top-level parts. The open items with their figures are in `signoff/pending`.
 
 ## Using the repository
 
