@@ -15,7 +15,7 @@ The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason 
 | throughput | 4 lookups per cycle, 136 GB/s | 4.0 lookups per cycle, 136.0 GB/s | bench `test=workload`, signoff `bench` |
 | latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | bench `test=latency` |
 | bench on the RTL | every run passes | 12 of 12 runs pass on both levels | signoff `bench`, CI |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | [runs/mutants.rst](runs/mutants.rst), CI |
+| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20 (frozen RTL) | [runs/mutants.rst](runs/mutants.rst), CI |
 | partition cells | about 22,000 | 22,091 at synthesis (three accumulator sets), 26,170 routed without taps | [runs/acc_sets.rst](runs/acc_sets.rst), run part-7 |
 | spine cells | about 16,000 | 19,277 at synthesis, 23,257 placed | run top-2 |
 | setup at SS, placed | WNS no worse than -47 ps at this stage | partition +4.7 ps, top -4.6 ps | runs part-7 and top-3 |
