@@ -71,11 +71,16 @@ dict for {name placement} $macro_plan {
 # Index, write, AHB, clock, reset and scan ports on the south edge and the
 # output stream on the north edge, all within the spine, on every second
 # track of M5 and M7, centred on the spine.
+# Each pin takes its layer's wire width. M5 allows no width between 24 and
+# 120 nm and wants 72 nm of space beside a wider shape, so a 32 nm pin there
+# leaves violations that the detailed router cannot clear.
 proc edge_slots {from to} {
   set slots {}
+  set tech [ord::get_db_tech]
   foreach layer {M5 M7} offset {0.012 0.016} pitch {0.096 0.128} {
+    set width [microns [[$tech findLayer $layer] getWidth]]
     for {set x [expr {$offset + $pitch * ceil(($from - $offset) / $pitch)}]} {$x < $to} {set x [expr {$x + $pitch}]} {
-      lappend slots [list [format %.3f $x] $layer]
+      lappend slots [list [format %.3f $x] $layer $width]
     }
   }
   return [lsort -real -index 0 $slots]
@@ -109,9 +114,9 @@ proc place_edge_pins {ports edge y spine_from spine_to} {
   }
   set slot [expr {$spare / 2}]
   foreach port $ports {
-    lassign [lindex $slots $slot] x layer
+    lassign [lindex $slots $slot] x layer width
     place_pin -pin_name $port -layer $layer -location [list $x $y] \
-      -pin_size [list 0.032 0.192] -force_to_die_boundary
+      -pin_size [list $width 0.192] -force_to_die_boundary
     incr slot
   }
   return [format "%-5s %4d pins on %4d slots, x %.3f to %.3f um" $edge [llength $ports] \
