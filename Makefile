@@ -20,6 +20,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SETTINGS = $(foreach name,$(FLOW_SETTINGS),--setting '$(name)=$($(name))')
 BACKEND = $(SETTINGS) $(foreach name,$(BACKEND_SETTINGS),--setting '$(name)=$($(name))')
 ECO = $(BACKEND) $(foreach name,$(ECO_SETTINGS),--setting '$(name)=$($(name))')
+TOP_ONLY = $(foreach name,$(TOP_SETTINGS),--setting '$(name)=$($(name))')
 COMMON_TCL := flow/kit.tcl flow/common.tcl
 
 PART_RTL := $(shell python3 scripts/rtl_files.py egs_part 2>/dev/null)
@@ -45,7 +46,8 @@ PART_ENV := env DESIGN=egs_part RESULT_DIR=$(PART) SDC=$(PART_SDC) SCAN_CHAINS="
 PART_ROUTE_ENV := $(PART_ENV) ROUTE_TOP=$(PART_ROUTE_TOP)
 TOP_ENV := env DESIGN=egs_top RESULT_DIR=$(TOP) SDC=$(TOP_SDC) BLOCK_VIEWS=$(TOP_VIEWS) \
 	SCAN_CHAINS="$(TOP_CHAINS)" SCAN_KEEP_OFF_END="*_sync.stage_first*"
-TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP)
+TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) MAX_FANOUT=$(TOP_MAX_FANOUT) \
+	MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)"
 
 .PHONY: place final synth-part floorplan-part pdn-part global-part place-part views-placed-part \
 	cts-part groute-part route-part eco-part final-part views-part \
@@ -226,10 +228,10 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.sha
 
 $(TOP)/global.sha: $(TOP)/3_pdn.odb FORCE
 	@$(HASH) $@ $< $(PART_VIEWS) flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(TOP_SDC) $(SETTINGS) \
-		--setting 'SCAN_CHAINS=$(TOP_CHAINS)'
+		$(TOP_ONLY) --setting 'SCAN_CHAINS=$(TOP_CHAINS)'
 
 $(TOP)/4_1_global.odb: $(TOP)/global.sha
-	$(call run,$(TOP),global_place,$(TOP_ENV) $(OPENROAD) flow/global_place.tcl)
+	$(call run,$(TOP),global_place,$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
 $(TOP)/shift.sha: $(TOP)/4_1_global.odb FORCE
 	@$(HASH) $@ $< $(PART_VIEWS) flow/check_mode.tcl $(COMMON_TCL) $(TOP_SHIFT_SDC)
@@ -254,7 +256,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sha
 
 # Global route, judged before detailed routing starts
 $(TOP)/groute.sha: $(TOP)/4_cts.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/groute.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
+	@$(HASH) $@ $< $(PART_VIEWS) flow/groute.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND) $(TOP_ONLY)
 
 $(TOP)/5_1_groute.odb: $(TOP)/groute.sha
 	$(call run,$(TOP),groute,$(TOP_ROUTE_ENV) $(OPENROAD) flow/groute.tcl)

@@ -58,3 +58,19 @@ BACKEND_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS \
 
 # The ECO stage hashes these as well
 ECO_SETTINGS := ECO_GUARD_PS ECO_HOLD_TARGET_PS
+
+# Top only
+# The spine holds about 4,000 um2 of cells in about 34,000 um2, so at the
+# partition's placement density the top's logic packed into two blocks at
+# the inner corners of the partitions, where their pins are densest, and the
+# first global route of run top-3 kept 29 overflowing edges there after 50
+# rounds. A lower density spreads it.
+export TOP_PLACE_DENSITY ?= 0.30
+# High-fanout nets of the spine (94 and 78 loads on one buffer) read 378 ps
+# of slew once extracted, against 320, while global-route estimates passed.
+export TOP_MAX_FANOUT ?= 40
+# Repair buffers that land over a partition are legalised into the spine,
+# up to this far (um, x and y): half a partition's width and more.
+export TOP_MAX_DISPLACEMENT ?= 160 40
+
+TOP_SETTINGS := TOP_PLACE_DENSITY TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT

@@ -45,16 +45,31 @@ proc flavour_swap {inst order} {
   return [lindex $cell 0]
 }
 
+# The pins of a path from the end backwards, as find_timing_paths lists
+# them, by name. Asking for a pin's clocks updates the timing graph and frees
+# the paths found, so every path's pins are listed before that.
+proc path_pin_names {end} {
+  return [lmap pin [[$end path] pins] {get_full_name $pin}]
+}
+
 # The cells of a path from its launching register to the last gate before
-# the capturing one, which find_timing_paths lists from the end backwards
-proc path_cells {end} {
+# the capturing one. The path's pins go on through the clock network, so the
+# walk stops at the first pin that carries a clock: a register's or a
+# partition's clock pin. Without that stop, a path launched by a partition
+# copy (which is no register cell) walked on into the top's clock tree and a
+# clock buffer was swapped.
+proc path_cells {pin_names} {
   set cells {}
-  set pins [[$end path] pins]
-  foreach pin [lrange $pins 1 end] {
+  foreach name [lrange $pin_names 1 end] {
+    # A path from an input port ends the walk at the port
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [llength [get_property $pin clocks]]} {
+      break
+    }
     set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
-    if {$name ni $cells} {
-      lappend cells $name
+    set inst_name [get_full_name $inst]
+    if {$inst_name ni $cells} {
+      lappend cells $inst_name
     }
     if {[get_property $pin direction] eq "input" && [regexp {^(SDF|DFF|ICG)} [get_property $inst ref_name]]} {
       break
@@ -89,8 +104,9 @@ proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
     # A swap rebuilds the timing graph under the paths found, so their cells
     # are listed by name before any swap
     set count [llength $ends]
-    set paths [lmap end $ends {path_cells $end}]
+    set paths [lmap end $ends {path_pin_names $end}]
     unset ends
+    set paths [lmap pin_names $paths {path_cells $pin_names}]
     set changed 0
     foreach cells $paths {
       foreach name $cells {

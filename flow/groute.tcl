@@ -30,10 +30,25 @@ estimate_parasitics -global_routing
 read_constraints $::env(SDC)
 report_stage_timing groute_before_repair
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+# The top also limits fanout (see TOP_MAX_FANOUT in the flow settings). The
+# fanout repair splits a net with BUFx2 cells that each drive up to the
+# limit, which left 3,444 slew misses up to 423 ps (scan_en among them) in a
+# first try, so a second pass repairs the slew of the nets it made.
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+}
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
   -repair_tns 100
 global_route -start_incremental
-detailed_placement
+# At the top, a repair buffer placed over a partition has no row within the
+# legaliser's default reach, so the top gives it a longer one.
+if {[info exists ::env(MAX_DISPLACEMENT)]} {
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion_repaired.rpt
