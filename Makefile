@@ -464,7 +464,7 @@ clock-report-fault:
 	  "valid_e3.* ps off")
 
 # Flat timing across both levels by stream and bank pair, in both modes
-FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST_OWN) PART_NETLIST=$(PART_NETLIST_OWN) CLOCK_TREE=$(OWN_TREE) \
+FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST_OWN) PART_NETLIST=$(PART_NETLIST_OWN) CLOCK_TREE=$(OWN_TREE) FLAT_WORK=$(OWN)/egs_top/flat \
 	$(if $(OWN_SPEF),TOP_SPEF=$(TOP)/$(OWN_STAGE) PART_SPEF=$(PART)/$(OWN_STAGE))
 
 flat-timing: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)

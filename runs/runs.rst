@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Setup and hold are at the slow corner (SS, 0.63 V, 100 C for setup), with ideal clocks up to placement and the built tree after it, 5% derates, 10% on the SRAMs' typical-only views and the 30 ps and 8 ps uncertainties, as the flow's own placed reports give them. Figures through the SRAMs are estimates. Area is the design area that OpenROAD reports (cells, taps and macros). The DRC column gives the router's own count; the kit's deck has not run yet.
+Each row is one run of the flow that decided something. Setup and hold are at the slow corner (SS, 0.63 V, 100 C for setup), with ideal clocks up to placement and the built tree after it, 5% derates, 10% on the SRAMs' typical-only views and the 30 ps and 8 ps uncertainties, as the flow's own placed reports give them. Figures through the SRAMs are estimates. Area is the design area that OpenROAD reports (cells, taps and macros). The DRC column gives the router's own count, and says where the sign-off run's deck has passed.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +116,18 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not run
      - 123,416 (placed)
      - 17,365 (placed)
+   * - top-4, spread placement, fanout limit
+     - ``egs_top``
+     - ECO, GDS, sign-off (FAIL: IR drop, slew)
+     - +3.2
+     - 0.0
+     - +6.1 (FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 124,004
+     - 22,757
 
-Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their placed views.
+Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
 
@@ -126,6 +136,7 @@ Records:
 - the partition's clock tree and routing (``part_route.rst``)
 - the first full sign-off run of the partition (``signoff_part_1.rst``)
 - the partition's closure and its passing sign-off run (``signoff_part_2.rst``)
-- the top's clock tree and global route (``top_route.rst``)
+- the top's clock tree, routing and GDS (``top_route.rst``)
+- the first full sign-off run of the top, flat timing and own checks (``signoff_top_1.rst``)
 - the top's placement runs (``top_place.rst``)
 - the mutant runs of both levels (``mutants.rst``)

@@ -9,6 +9,7 @@ DECLARATION = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 STORAGE = ("DFF", "SDF", "DHL", "DLL")
 OUTPUT_DELAY_NS = 0.02
+KIT_SUFFIX = "_kit"
 
 
 def model_dir():
@@ -43,11 +44,14 @@ def cells():
 
 def write_flavours(path):
     """The kit models only its RVT cells. Each LVT and SLVT cell becomes a
-    shell around its RVT twin, which has the same function."""
+    shell around its RVT twin, which has the same function. Storage cells of
+    all three flavours become shells around a renamed copy of the kit's RVT
+    model (see kit_models), since their outputs need a delay."""
     lines = ["`timescale 1ns/1ps"]
     for base, (order, pins) in sorted(cells().items()):
         ports = [name.strip() for name in order.split(",") if name.strip()]
-        for tag in ("L", "SL"):
+        storage = base.startswith(STORAGE)
+        for tag in ("R", "L", "SL") if storage else ("L", "SL"):
             lines.append(f"module {base}_ASAP7_75t_{tag} ({', '.join(ports)});")
             for name in ports:
                 lines.append(f"  {pins[name]} {name};")
@@ -60,20 +64,50 @@ def write_flavours(path):
             # 20 ps after the edge.
             connections = []
             for name in ports:
-                if base.startswith(STORAGE) and pins[name] == "output":
+                if storage and pins[name] == "output":
                     lines.append(f"  wire {name}_now;")
                     lines.append(f"  assign #{OUTPUT_DELAY_NS} {name} = {name}_now;")
                     connections.append(f".{name}({name}_now)")
                 else:
                     connections.append(f".{name}({name})")
-            lines.append(f"  {base}_ASAP7_75t_R u_cell ({', '.join(connections)});")
+            inner = f"{base}_ASAP7_75t_R{KIT_SUFFIX if storage else ''}"
+            lines.append(f"  {inner} u_cell ({', '.join(connections)});")
             lines.append("endmodule")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
     return str(path)
 
 
+def kit_models(work):
+    """The kit's model files for a netlist simulation: those that hold
+    storage cells are written to WORK with each storage module renamed
+    (suffix KIT_SUFFIX), so that write_flavours's shells take their names."""
+    files = []
+    renamed = 0
+    for path in model_files():
+        text = pathlib.Path(path).read_text()
+        found = [match.group(1) for match in MODULE.finditer(text) if match.group(1).startswith(STORAGE)]
+        if not found:
+            files.append(path)
+            continue
+        for base in found:
+            text, count = re.subn(rf"^(module\s+){base}_ASAP7_75t_R\b", rf"\g<1>{base}_ASAP7_75t_R{KIT_SUFFIX}",
+                                  text, flags=re.M)
+            if count != 1:
+                raise SystemExit(f"cell models: {base} is declared {count} times in {path}")
+            renamed += 1
+        target = pathlib.Path(work) / pathlib.Path(path).name
+        target.write_text(text)
+        files.append(str(target.resolve()))
+    if not renamed:
+        raise SystemExit("cell models: the kit's models hold no storage cell")
+    return files
+
+
 def undelayed(cell_names):
-    return sorted(name for name in cell_names if name.startswith(STORAGE) and name.endswith("_ASAP7_75t_R"))
+    """Storage cells that no shell of write_flavours delays"""
+    shelled = {base for base in cells() if base.startswith(STORAGE)}
+    return sorted(name for name in cell_names
+                  if name.startswith(STORAGE) and name.rsplit("_ASAP7_75t_", 1)[0] not in shelled)
 
 
 def pin_directions():

@@ -42,12 +42,32 @@ if {![link_design egs_top]} {
 }
 set copies {u_part0 u_part1 u_part2 u_part3}
 if {$spef_top ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner ${spef_top}_$corner.spef
-    foreach copy $copies {
-      read_spef -corner $corner -path $copy ${spef_part}_$corner.spef
-    }
+  # This OpenSTA keeps only the last read_spef of a corner (with the top's
+  # file and one 'read_spef -path' a copy, only the last copy had wires), so
+  # the top's and the copies' parasitics are merged into one file a corner.
+  if {![info exists ::env(FLAT_WORK)]} {
+    puts "FAIL  setting FLAT_WORK is not given"
+    exit 1
   }
+  file mkdir $::env(FLAT_WORK)
+  foreach corner $corners {
+    set merged $::env(FLAT_WORK)/flat_$corner.spef
+    if {[catch {exec python3 scripts/spef_copy.py --top ${spef_top}_$corner.spef --part ${spef_part}_$corner.spef \
+                  --copies {*}$copies --out $merged} message]} {
+      puts "FAIL  merging the parasitics at $corner: $message"
+      exit 1
+    }
+    puts $message
+    read_spef -corner $corner $merged
+  }
+  # Every driver but those of constant nets must have wires, and the nets
+  # that cross a copy's edge have theirs on the top's side only.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 5000} {
+    puts "FAIL  parasitics missing: $annotation"
+    exit 1
+  }
+  puts "parasitics: [string map {\n { }} [string trim $annotation]]"
   set parasitics "extracted parasitics of both levels"
 } else {
   set parasitics "no parasitics, so wire delay is left out"

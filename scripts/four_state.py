@@ -40,7 +40,7 @@ def main():
         label = f"RTL in {args.rtl}"
     elif args.netlist:
         sources = args.netlist
-        models = [cell_models.write_flavours((work / "flavours.v").resolve()), *cell_models.model_files()]
+        models = [cell_models.write_flavours((work / "flavours.v").resolve()), *cell_models.kit_models(work)]
         label = " and ".join(args.netlist)
     else:
         print("FAIL  name the RTL folder or the netlists")

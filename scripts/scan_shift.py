@@ -417,7 +417,7 @@ def main():
     level = trace_level(top, library, blocks, faults)
     used = {cell for module in [top, *(block.module for block in blocks.values())] for cell, _ in module.instances.values()}
     for cell in cell_models.undelayed(used):
-        faults.append(f"{cell} is an RVT storage cell, whose output the simulation can't delay")
+        faults.append(f"{cell} is a storage cell whose output no model shell delays")
 
     order = sorted(level.chains, key=lambda bit: int(bit[len("scan_in["):-1]))
     for bit in order:
@@ -446,7 +446,7 @@ def main():
     (work / "pattern.txt").write_text("\n".join(rows) + "\n")
     chains = [level.chains[bit] for bit in order]
     (work / "scan_tb.v").write_text(testbench(top, chains, cycles))
-    files = [cell_models.write_flavours((work / "flavours.v").resolve()), *cell_models.model_files()]
+    files = [cell_models.write_flavours((work / "flavours.v").resolve()), *cell_models.kit_models(work)]
     files += [str(pathlib.Path(path).resolve()) for path in [*args.models, *args.block, args.netlist]]
     try:
         output, error = simulate(work, files, args.timeout)

@@ -60,6 +60,24 @@ scheme = "qualified"
 from = ["u_ahb_core.response_rdata", "u_ahb_core.response_in_reset"]
 reason = "read data and in-reset bit, loaded with the acknowledge and kept until the request falls, taken by the slave only once the acknowledge has passed its synchronizer"
 
+# A transfer starts on NONSEQ or SEQ alike (HTRANS 2'b10 or 2'b11), so only
+# bit 1 of HTRANS decides; the slave has no burst state that SEQ would need.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on NONSEQ and SEQ alike, which bit 1 alone tells from IDLE and BUSY"
+
+# In the functional mode the scan inputs are left undriven by the tester and
+# reach only scan-input pins (each scan_in drives one chain's first SI pin,
+# in the spine or inside a partition, through buffers alone: see the proof
+# script scan_in_loads.tcl), which scan_en = 0 deselects. Their setup is cut
+# in the func SDC for that reason; in shift mode they are timed.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, held by the tester outside shift and read only through scan-input pins that scan_en = 0 deselects in this mode"
+
 # Scan is stitched after placement. Its ports stand in the RTL, with scan_out tied low until then.
 [[inserted]]
 hold = { scan_en = 0 }

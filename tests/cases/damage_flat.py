@@ -20,6 +20,9 @@ def main():
     if not found or not pin:
         sys.exit(f"damage_flat: no u_part3 req_valid in {source}")
     net = pin.group(1).strip()
+    # An escaped name ends at white space
+    if net.startswith("\\"):
+        net += " "
 
     wires = [f" wire late_req_valid_{stage};" for stage in range(STAGES)]
     buffers = []

@@ -2,9 +2,9 @@
 
 Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, built in ASAP7 for a 1.0625 GHz core clock. Four 32-bit index streams look up rows of 32 INT8 elements in four SRAM banks with SEC-DED, and the pooling lane of each stream adds its rows, times their multiplicity, into 24-bit bag sums that leave on one 768-bit output stream. The slice is four mirrored bank partitions (`egs_part`, 12 SRAM macros each) around a spine (`egs_top`) that holds the crossbars, the output arbiter, the write stream and an AHB-Lite control port on its own 500 MHz clock.
 
-![egs_top placed: four partitions around the spine](runs/egs_top_place.png)
+![egs_top routed: four partitions around the spine, run top-4](runs/egs_top_route.png)
 
-The slice is not signed off. The partition is: its routed GDS passes the full `signoff run` (SIGNOFF PASS, run part-7, figures in `runs/signoff.csv`). The top is placed and has its clock tree, but its global route stops in detailed placement after repair, so its routing, GDS, full sign-off run and the flat timing on extracted netlists are still open.
+The slice is not signed off. The partition is: its routed GDS passes the full `signoff run` (SIGNOFF PASS, run part-7, figures in `runs/signoff.csv`). The top is routed and has its GDS (run top-4), and its full `signoff run` passes 27 checks, including slack, clocks, LVS, routing and DRC, but fails two: static IR drop (5.9% on VDD and 6.4% on VSS, against 2.0%) and slew (17 pins over 320 ps at SS). Flat timing across both levels reads hold misses of up to -13.2 ps on one stream and bank pair and -28.6 ps over the whole slice. Every miss stands in `signoff/pending` with its figure ([runs/signoff_top_1.rst](runs/signoff_top_1.rst)).
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -17,26 +17,29 @@ The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason 
 | bench on the RTL | every run passes | 12 of 12 runs pass on both levels | signoff `bench`, CI |
 | mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20 (frozen RTL) | [runs/mutants.rst](runs/mutants.rst), CI |
 | partition cells | about 22,000 | 22,091 at synthesis (three accumulator sets), 26,170 routed without taps | [runs/acc_sets.rst](runs/acc_sets.rst), run part-7 |
-| spine cells | about 16,000 | 19,277 at synthesis, 23,257 placed | run top-2 |
-| setup at SS, placed | WNS no worse than -47 ps at this stage | partition +4.7 ps, top -4.6 ps | runs part-7 and top-3 |
+| spine cells | about 16,000 | 19,277 at synthesis, 22,757 routed without taps | run top-4 |
+| setup at SS, placed | WNS no worse than -47 ps at this stage | partition +4.7 ps, top -21.5 ps | runs part-7 and top-4 |
 | partition utilisation | 56% | 56.5% | run part-4, `make check-floorplan` |
 | partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 207.360 um core) | run part-4 |
-| channel between partitions | at most 10 um | 9.960 um | run top-2 |
-| SLVT share | at most 35% of cells | partition 3.1% routed, spine 0.1% placed | runs part-7 and top-3 |
+| channel between partitions | at most 10 um | 9.960 um on both sides | run top-4, `make check-channels` |
+| SLVT share | at most 35% of cells | partition 3.1%, spine 1.0%, both routed | runs part-7 and top-4 |
 | scan chains | at most 1,000 flops | partition 5 of at most 832, spine 6 of about 773 and 1 of 81 | runs part-4 and top-2 |
 | partition pins on track | all four placements | 1,673 pins on M4 and M6, on track in R0, MY, MX and R180 | `make check-floorplan` |
 | partition after routing | setup and hold met | setup +9.8 ps at SS, hold +4.1 ps at FF, 0 router violations, 0 antenna nets | run part-7, [runs/signoff_part_2.rst](runs/signoff_part_2.rst) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, power 78.3 mW | run part-7, [runs/signoff_part_2.rst](runs/signoff_part_2.rst) |
 | coverage | 90% of lines and branches | 100% of lines and branches on both levels | signoff `coverage`, CI |
-| the top after routing, its IR drop, DRC and LVS, flat timing | as the specification's limits | not run: global route stops in detailed placement after repair | run top-3, [runs/top_route.rst](runs/top_route.rst) |
+| top after routing | setup and hold met | setup +3.2 ps at SS, hold +6.1 ps at FF, 0 router violations; 17 pins over the slew limit | run top-4, [runs/top_route.rst](runs/top_route.rst) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (slack, clocks, LVS, DRC among them); IR drop 5.93% VDD and 6.42% VSS (limit 2.0%) and slew miss, both pending; power 328.9 mW | run top-4, [runs/signoff_top_1.rst](runs/signoff_top_1.rst) |
+| flat timing, both levels, extracted | no negative slack | every stream and bank pair meets setup; hold -0.9 to -13.2 ps on stream 2 to banks 1 and 3 (E6-E7); whole slice hold -28.6 ps, setup -1.3 ps | run top-4, `make flat-timing` |
+| port registers against the mean clock arrival | within 47 ps (5% of the period) | partition 41.8 ps, top 27.4 ps at SS (own clock report) | runs part-7 and top-4, `make clock-report` |
 
 Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates. The placed figures use ideal clocks and no parasitics. The run table is [runs/runs.rst](runs/runs.rst), and the open items with their figures are in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size (frozen), the testbench (all runs pass, with the mutant bars met on both levels), the constraints of both modes, the flow of the partition from synthesis to GDS and views with its ECO stage, and the partition's sign-off.
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen), the testbench (all runs pass, with the mutant bars met on both levels), the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stage, the partition's sign-off, and a full sign-off run of the top.
 
-Open: the top's routing (its global route stops in detailed placement after repair), its GDS and full `signoff run`, flat timing on the extracted netlists of both levels, and a `make signoff` run through to the end. The project's own checks (`make own-checks`) need the routed top for their top-level parts. The open items with their figures are in `signoff/pending`.
+Open, each in `signoff/pending` with its figure: the top's static IR drop and its 17 slew misses, the hold misses that flat timing reads across the levels, and the four-state check's RTL runs, which Icarus cannot elaborate (the same check passes on both synthesised netlists). `make own-checks` therefore fails in `four-state`, `four-state-fault` (its RTL part) and `flat-timing`; its other checks and fault tests pass. The steps of `make signoff` have each been run on the current build: the top's stages, `make signoff-top`, `make own-checks` and `make check-floorplan-final`, with the partition's sign-off from run part-7 on the same database. `make signoff` itself has not been run as one command, nor from a clean checkout.
 
 ## Using the repository
 
