@@ -38,6 +38,56 @@ Result (func mode, ps; every stream and bank pair, the far pair being banks 2 an
 - far pair: setup 9.2 at SS, hold -6.5 at SS and -13.2 at FF
 - whole slice: setup -1.3 at SS (``u_pool_output.capture_data[243]``), hold -17.5 at SS and -28.6 at FF, on registers next to ports (``u_pool_output.capture_bag``, ``u_ingress.e0_index``) and on the pool arbiter's stamps
 
+The func-mode table, as ``make flat-timing`` printed it (slack in ps, and the stage pair that gives it)::
+
+  stream bank  setup ss (ps)        setup ff (ps)        hold ss (ps)         hold ff (ps)
+  0      0     9.2 sideband         386.3 sideband       39.5 sideband        12.2 sideband
+  0      1     9.2 sideband         386.3 sideband       38.6 E1-E2           12.2 sideband
+  0      2     9.2 sideband         386.3 sideband       39.5 sideband        12.2 sideband
+  0      3     9.2 sideband         386.3 sideband       39.5 sideband        12.2 sideband
+  1      0     23.6 E5-E6           366.7 sideband       31.3 sideband        12.6 sideband
+  1      1     23.6 E5-E6           366.7 sideband       31.3 sideband        12.6 sideband
+  1      2     23.6 E5-E6           366.7 sideband       31.3 sideband        12.6 sideband
+  1      3     23.6 E5-E6           366.7 sideband       31.3 sideband        12.6 sideband
+  2      0     23.6 E5-E6           422.3 sideband       18.9 E6-E7           2.1 E6-E7
+  2      1     23.6 E5-E6           422.3 sideband       18.7 E6-E7           -0.9 E6-E7
+  2      2     23.6 E5-E6           422.3 sideband       38.0 sideband        13.2 sideband
+  2      3     23.6 E5-E6           422.3 sideband       -6.5 E6-E7           -13.2 E6-E7
+  3      0     23.6 E5-E6           421.5 sideband       30.2 E6-E7           6.9 E6-E7
+  3      1     23.6 E5-E6           421.5 sideband       38.3 sideband        12.2 sideband
+  3      2     23.6 E5-E6           421.5 sideband       38.3 sideband        12.2 sideband
+  3      3     23.6 E5-E6           421.5 sideband       17.8 E6-E7           0.1 E6-E7
+  far pair     9.2                  366.7                -6.5                 -13.2
+  whole slice setup ss: -1.3 ps
+  whole slice setup ff: 144.2 ps
+  whole slice hold ss: -17.5 ps
+  whole slice hold ff: -28.6 ps
+
+The shift-mode table::
+
+  stream bank  setup ss (ps)        setup ff (ps)        hold ss (ps)         hold ff (ps)
+  0      0     9366.4 sideband      9636.0 sideband      39.5 sideband        12.2 sideband
+  0      1     9366.4 sideband      9636.0 sideband      38.6 E1-E2           12.2 sideband
+  0      2     9366.4 sideband      9636.0 sideband      39.5 sideband        12.2 sideband
+  0      3     9364.0 E2-E3         9634.3 E2-E3         39.5 sideband        12.2 sideband
+  1      0     9388.9 E0-E1         9642.4 E3-E4         40.2 sideband        13.0 sideband
+  1      1     9360.8 E0-E1         9642.4 E3-E4         38.6 E1-E2           13.0 sideband
+  1      2     9361.7 E0-E1         9642.4 E3-E4         40.2 sideband        13.0 sideband
+  1      3     9350.6 E0-E1         9634.3 E2-E3         40.2 sideband        13.0 sideband
+  2      0     9397.3 E0-E1         9642.4 E3-E4         38.0 sideband        13.2 sideband
+  2      1     9363.8 E0-E1         9642.4 E3-E4         38.0 sideband        13.2 sideband
+  2      2     9340.3 E6-E7         9640.3 E6-E7         38.0 sideband        13.2 sideband
+  2      3     9353.8 E0-E1         9634.3 E2-E3         38.0 sideband        13.2 sideband
+  3      0     9321.3 E0-E1         9642.1 E0-E1         38.3 sideband        12.2 sideband
+  3      1     9293.3 E0-E1         9630.2 E0-E1         38.3 sideband        12.2 sideband
+  3      2     9294.2 E0-E1         9631.2 E0-E1         38.3 sideband        12.2 sideband
+  3      3     9283.1 E0-E1         9624.1 E0-E1         38.3 sideband        12.2 sideband
+  far pair     9283.1               9624.1               38.0                 12.2
+  whole slice setup ss: 470.9 ps
+  whole slice setup ff: 696.9 ps
+  whole slice hold ss: -25.0 ps
+  whole slice hold ff: -28.6 ps
+
 In shift mode, every pair met setup and hold, and the whole slice's hold was -25.0 ps at SS and -28.6 ps at FF.
 
 In flat timing the port paths count from a mean clock arrival that takes in the partitions' registers, while the top's own timing times the copies by their views. The E6-E7 misses run from a partition's read-row register into a crossbar lane register. All of these stand in ``signoff/pending`` (``slice-flat-timing``).
