@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# frozen outline, 143.856 x 208.440 um, from 56% utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 29986.0

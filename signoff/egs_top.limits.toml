@@ -105,3 +105,8 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# frozen outline of the assembled slice, 368.928 x 428.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 157983.0
