@@ -1,9 +1,12 @@
 # Raichur-EGS implementation flow
 #
-# Each stage writes a stamp (NAME.sha) that holds the hash of its inputs and
-# changes only when their content does. A stage result depends on its stamp,
-# so make redoes a stage when a script, source, constraint or setting changes
-# and leaves it alone when only a date does.
+# Each stage has two stamps. NAME.src holds the hash of the stage's own
+# scripts, sources, constraints and settings, and is written while make
+# reads this file, touched only when that hash changes. NAME.sha holds the
+# hash of NAME.src and of the results the stage reads, and is touched only
+# when their content changes. A stage result depends on its NAME.sha, so
+# make redoes a stage when the content of an input changes, not its date,
+# and `make -n` shows only the stages that would run.
 
 include flow/config.mk
 
@@ -17,11 +20,13 @@ TOP := $(BUILD)/egs_top
 HASH := python3 scripts/stage_hash.py
 OPENROAD := openroad -no_init -no_splash -exit
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-SETTINGS = $(foreach name,$(FLOW_SETTINGS),--setting '$(name)=$($(name))')
-BACKEND = $(SETTINGS) $(foreach name,$(BACKEND_SETTINGS),--setting '$(name)=$($(name))')
-ECO = $(BACKEND) $(foreach name,$(ECO_SETTINGS),--setting '$(name)=$($(name))')
-TOP_ONLY = $(foreach name,$(TOP_SETTINGS),--setting '$(name)=$($(name))')
 COMMON_TCL := flow/kit.tcl flow/common.tcl
+
+# $(call settings,NAMES): the named settings as hash arguments
+settings = $(foreach name,$(1),--setting '$(name)=$($(name))')
+
+# $(call sources,STAMP,FILES AND SETTINGS): write a stage's source stamp now
+sources = $(shell $(HASH) $(1) $(2) 1>&2 || echo 'stage_hash failed for $(1)')
 
 PART_RTL := $(shell python3 scripts/rtl_files.py egs_part 2>/dev/null)
 TOP_RTL := $(shell python3 scripts/rtl_files.py egs_top 2>/dev/null)
@@ -30,6 +35,8 @@ PART_SHIFT_SDC := flow/sdc/egs_part_shift.sdc
 TOP_SDC := flow/sdc/egs_top_func.sdc
 TOP_SHIFT_SDC := flow/sdc/egs_top_shift.sdc
 BACKEND_TCL := flow/backend.tcl flow/reports.tcl $(COMMON_TCL)
+TOP_COMMON_TCL := $(COMMON_TCL) flow/rc_egs_top.tcl
+TOP_BACKEND_TCL := $(BACKEND_TCL) flow/rc_egs_top.tcl
 
 # The top reads the routed partition's views. TOP_VIEWS names the placed
 # partition's instead, for a top placed before the partition is routed.
@@ -42,17 +49,89 @@ KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 PART_CHAINS := $(shell python3 scripts/scan_chains.py egs_part)
 TOP_CHAINS := $(shell python3 scripts/scan_chains.py egs_top)
+
+# Settings each stage reads, by level
+SYNTH_SETTINGS := VT_FLAVOURS SYNTH_VT_FLAVOURS SYNTH_PERIOD_PS
+PART_FLOORPLAN_SETTINGS := VT_FLAVOURS PART_UTILISATION PART_CELL_MARGIN PART_ASPECT
+PART_GLOBAL_SETTINGS := VT_FLAVOURS PART_PLACE_DENSITY
+TOP_GLOBAL_SETTINGS := VT_FLAVOURS TOP_PLACE_DENSITY
+PART_CTS_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS SETUP_MARGIN_PS \
+	PART_HOLD_MARGIN_PS
+TOP_CTS_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER CLOCK_BUFFERS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
+PART_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER PART_ROUTE_TOP ROUTE_ADJUSTMENT PART_SLEW_MARGIN_PCT \
+	SETUP_MARGIN_PS PART_HOLD_MARGIN_PS
+TOP_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ROUTE_ADJUSTMENT TOP_SLEW_MARGIN_PCT \
+	SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT
+PART_ROUTE_SETTINGS := VT_FLAVOURS PART_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
+TOP_ROUTE_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
+PART_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS
+TOP_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS
+PART_RESIZE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER PART_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS
+TOP_RESIZE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS \
+	TOP_MAX_DISPLACEMENT
+PART_FINAL_SETTINGS := VT_FLAVOURS PART_ROUTE_TOP
+TOP_FINAL_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP
+
+# Stage environments: each level's settings under the names the scripts read
 PART_ENV := env DESIGN=egs_part RESULT_DIR=$(PART) SDC=$(PART_SDC) SCAN_CHAINS="$(PART_CHAINS)"
-PART_ROUTE_ENV := $(PART_ENV) ROUTE_TOP=$(PART_ROUTE_TOP)
+PART_ROUTE_ENV := $(PART_ENV) ROUTE_TOP=$(PART_ROUTE_TOP) HOLD_MARGIN_PS=$(PART_HOLD_MARGIN_PS) \
+	SLEW_MARGIN_PCT=$(PART_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(PART_ECO_HOLD_TARGET_PS)
 TOP_ENV := env DESIGN=egs_top RESULT_DIR=$(TOP) SDC=$(TOP_SDC) BLOCK_VIEWS=$(TOP_VIEWS) \
 	SCAN_CHAINS="$(TOP_CHAINS)" SCAN_KEEP_OFF_END="*_sync.stage_first*"
-TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) MAX_FANOUT=$(TOP_MAX_FANOUT) \
-	MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)"
+TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+	SLEW_MARGIN_PCT=$(TOP_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) \
+	MAX_FANOUT=$(TOP_MAX_FANOUT) MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)"
+
+# Source stamps of every stage, by level
+PART_SOURCES := \
+	$(call sources,$(PART)/synth.src,$(PART_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
+	$(call sources,$(PART)/floorplan.src,flow/floorplan_part.tcl flow/floorplan_checks.tcl flow/scan.tcl $(COMMON_TCL) \
+		$(PART_SDC) $(call settings,$(PART_FLOORPLAN_SETTINGS))) \
+	$(call sources,$(PART)/pdn.src,flow/pdn_part.tcl $(COMMON_TCL) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/global.src,flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(PART_SDC) \
+		$(call settings,$(PART_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(PART_CHAINS)') \
+	$(call sources,$(PART)/shift.src,flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/place.src,flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/views_placed.src,flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl $(BACKEND_TCL) $(PART_SDC) \
+		$(call settings,$(PART_CTS_SETTINGS))) \
+	$(call sources,$(PART)/groute.src,flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_GROUTE_SETTINGS))) \
+	$(call sources,$(PART)/route.src,flow/route.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_ROUTE_SETTINGS))) \
+	$(call sources,$(PART)/eco.src,flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) \
+		$(call settings,$(PART_ECO_SETTINGS))) \
+	$(call sources,$(PART)/resize.src,flow/eco_resize.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) \
+		$(call settings,$(PART_RESIZE_SETTINGS))) \
+	$(call sources,$(PART)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
+		$(PART_SDC) $(call settings,$(PART_FINAL_SETTINGS))) \
+	$(call sources,$(PART)/views.src,flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS))
+
+TOP_SOURCES := \
+	$(call sources,$(TOP)/synth.src,$(TOP_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
+	$(call sources,$(TOP)/floorplan.src,flow/floorplan_top.tcl flow/floorplan_checks.tcl flow/scan.tcl $(TOP_COMMON_TCL) \
+		$(TOP_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(TOP)/pdn.src,flow/pdn_top.tcl $(TOP_COMMON_TCL) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(TOP)/global.src,flow/global_place.tcl flow/scan.tcl $(TOP_COMMON_TCL) $(TOP_SDC) \
+		$(call settings,$(TOP_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(TOP_CHAINS)') \
+	$(call sources,$(TOP)/shift.src,flow/check_mode.tcl $(TOP_COMMON_TCL) $(TOP_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(TOP)/place.src,flow/place.tcl flow/reports.tcl $(TOP_COMMON_TCL) $(TOP_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(TOP)/cts.src,flow/cts_top.tcl flow/clock.tcl flow/blocks.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) \
+		$(call settings,$(TOP_CTS_SETTINGS))) \
+	$(call sources,$(TOP)/groute.src,flow/groute.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_GROUTE_SETTINGS))) \
+	$(call sources,$(TOP)/route.src,flow/route.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_ROUTE_SETTINGS))) \
+	$(call sources,$(TOP)/eco.src,flow/eco.tcl flow/extract.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_ECO_SETTINGS))) \
+	$(call sources,$(TOP)/resize.src,flow/eco_resize.tcl flow/extract.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) \
+		$(call settings,$(TOP_RESIZE_SETTINGS))) \
+	$(call sources,$(TOP)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(TOP_BACKEND_TCL) \
+		$(TOP_SDC) $(call settings,$(TOP_FINAL_SETTINGS)))
+
+ifneq ($(strip $(PART_SOURCES) $(TOP_SOURCES)),)
+$(error $(PART_SOURCES) $(TOP_SOURCES))
+endif
 
 .PHONY: place final synth-part floorplan-part pdn-part global-part place-part views-placed-part \
-	cts-part groute-part route-part eco-part final-part views-part \
-	synth-top floorplan-top pdn-top global-top place-top cts-top groute-top route-top eco-top final-top \
-	ci-flow clean-part clean-top FORCE
+	cts-part groute-part route-part eco-part resize-part final-part views-part \
+	synth-top floorplan-top pdn-top global-top place-top cts-top groute-top route-top eco-top resize-top final-top \
+	ci-flow clean-part clean-top
 
 # Both levels through placement, the top on the placed partition's views
 place: place-part views-placed-part
@@ -71,6 +150,7 @@ cts-part: $(PART)/4_cts.odb
 groute-part: $(PART)/5_1_groute.odb
 route-part: $(PART)/5_route.odb
 eco-part: $(PART)/5_eco.odb
+resize-part: $(PART)/5_resize.odb
 final-part: $(PART)/6_final.odb
 views-part: $(PART)/views/egs_part.lef
 
@@ -83,6 +163,7 @@ cts-top: $(TOP)/4_cts.odb
 groute-top: $(TOP)/5_1_groute.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_eco.odb
+resize-top: $(TOP)/5_resize.odb
 final-top: $(TOP)/6_final.odb
 
 # The partition through global placement, failing on an unconstrained
@@ -104,41 +185,36 @@ define run
 	fi
 endef
 
-# Partition
-$(PART)/synth.sha: FORCE
-	@$(HASH) $@ $(PART_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl flow/config.mk $(SETTINGS)
+# A stage's stamp over its source stamp and the results it reads
+%.sha: %.src
+	@$(HASH) $@ $^
 
+# Partition
 $(PART)/1_synth.v: $(PART)/synth.sha
 	$(call run,$(PART),synth,env DESIGN=egs_part RESULT_DIR=$(PART) BLACKBOXES= RTL_FILES="$(PART_RTL)" yosys -c flow/synth.tcl)
 
-$(PART)/floorplan.sha: $(PART)/1_synth.v FORCE
-	@$(HASH) $@ $< flow/floorplan_part.tcl flow/floorplan_checks.tcl flow/scan.tcl $(COMMON_TCL) $(PART_SDC) $(SETTINGS)
+$(PART)/floorplan.sha: $(PART)/1_synth.v
 
 $(PART)/2_floorplan.odb: $(PART)/floorplan.sha
 	$(call run,$(PART),floorplan,$(PART_ENV) $(OPENROAD) flow/floorplan_part.tcl)
 
-$(PART)/pdn.sha: $(PART)/2_floorplan.odb FORCE
-	@$(HASH) $@ $< flow/pdn_part.tcl $(COMMON_TCL) $(SETTINGS)
+$(PART)/pdn.sha: $(PART)/2_floorplan.odb
 
 $(PART)/3_pdn.odb: $(PART)/pdn.sha
 	$(call run,$(PART),pdn,$(PART_ENV) $(OPENROAD) flow/pdn_part.tcl)
 
-$(PART)/global.sha: $(PART)/3_pdn.odb FORCE
-	@$(HASH) $@ $< flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(PART_SDC) $(SETTINGS) \
-		--setting 'SCAN_CHAINS=$(PART_CHAINS)'
+$(PART)/global.sha: $(PART)/3_pdn.odb
 
 $(PART)/4_1_global.odb: $(PART)/global.sha
-	$(call run,$(PART),global_place,$(PART_ENV) $(OPENROAD) flow/global_place.tcl)
+	$(call run,$(PART),global_place,$(PART_ENV) PLACE_DENSITY=$(PART_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
-$(PART)/shift.sha: $(PART)/4_1_global.odb FORCE
-	@$(HASH) $@ $< flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC)
+$(PART)/shift.sha: $(PART)/4_1_global.odb
 
 $(PART)/shift_check.done: $(PART)/shift.sha
 	$(call run,$(PART),shift_check,$(PART_ENV) SDC=$(PART_SHIFT_SDC) STAGE_DB=$(PART)/4_1_global.odb $(OPENROAD) flow/check_mode.tcl)
 	@touch $@
 
-$(PART)/place.sha: $(PART)/4_1_global.odb FORCE
-	@$(HASH) $@ $< flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) $(SETTINGS)
+$(PART)/place.sha: $(PART)/4_1_global.odb
 
 $(PART)/4_place.odb: $(PART)/place.sha
 	$(call run,$(PART),place,$(PART_ENV) $(OPENROAD) flow/place.tcl)
@@ -146,8 +222,7 @@ $(PART)/4_place.odb: $(PART)/place.sha
 
 # Views of the placed partition, one session a corner, so that the top can
 # be placed before the partition is routed
-$(PART)/views_placed.sha: $(PART)/4_place.odb FORCE
-	@$(HASH) $@ $< flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(SETTINGS)
+$(PART)/views_placed.sha: $(PART)/4_place.odb
 
 PLACED_VIEWS_ENV := STAGE_DB=$(PART)/4_place.odb VIEW_DIR=$(PART)/views_placed
 
@@ -157,37 +232,38 @@ $(PART)/views_placed/egs_part.lef: $(PART)/views_placed.sha
 	$(call run,$(PART),views_placed_ss,$(PART_ENV) CORNER=ss $(PLACED_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
 
 # Clock tree
-$(PART)/cts.sha: $(PART)/4_place.odb FORCE
-	@$(HASH) $@ $< flow/cts_part.tcl flow/clock.tcl $(BACKEND_TCL) $(PART_SDC) $(BACKEND)
+$(PART)/cts.sha: $(PART)/4_place.odb
 
 $(PART)/4_cts.odb: $(PART)/cts.sha
 	$(call run,$(PART),cts,$(PART_ROUTE_ENV) $(OPENROAD) flow/cts_part.tcl)
 
 # Global route, judged before detailed routing starts
-$(PART)/groute.sha: $(PART)/4_cts.odb FORCE
-	@$(HASH) $@ $< flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(BACKEND)
+$(PART)/groute.sha: $(PART)/4_cts.odb
 
 $(PART)/5_1_groute.odb: $(PART)/groute.sha
 	$(call run,$(PART),groute,$(PART_ROUTE_ENV) $(OPENROAD) flow/groute.tcl)
 
-$(PART)/route.sha: $(PART)/5_1_groute.odb FORCE
-	@$(HASH) $@ $< flow/route.tcl $(BACKEND_TCL) $(PART_SDC) $(BACKEND)
+$(PART)/route.sha: $(PART)/5_1_groute.odb
 
 $(PART)/5_route.odb: $(PART)/route.sha
 	$(call run,$(PART),route,$(PART_ROUTE_ENV) $(OPENROAD) flow/route.tcl)
 
-# ECO on the routed database, timed with its own extraction
-$(PART)/eco.sha: $(PART)/5_route.odb FORCE
-	@$(HASH) $@ $< flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) $(ECO)
+# ECO on the routed database, timed with its own extraction: threshold
+# swaps, then a resizing round with incremental routing
+$(PART)/eco.sha: $(PART)/5_route.odb
 
 $(PART)/5_eco.odb: $(PART)/eco.sha
 	$(call run,$(PART),eco_extract,$(PART_ROUTE_ENV) STAGE_DB=$(PART)/5_route.odb \
 		SPEF_PREFIX=$(PART)/eco/5_route $(OPENROAD) flow/extract.tcl)
 	$(call run,$(PART),eco,$(PART_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 
+$(PART)/resize.sha: $(PART)/5_eco.odb
+
+$(PART)/5_resize.odb: $(PART)/resize.sha
+	$(call run,$(PART),resize,$(PART_ROUTE_ENV) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) $(OPENROAD) flow/eco_resize.tcl)
+
 # Final database, netlist, SPEF and GDS
-$(PART)/final.sha: $(PART)/5_eco.odb FORCE
-	@$(HASH) $@ $< flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) $(PART_SDC) $(BACKEND)
+$(PART)/final.sha: $(PART)/5_resize.odb
 
 $(PART)/6_final.odb: $(PART)/final.sha
 	$(call run,$(PART),final,$(PART_ROUTE_ENV) $(OPENROAD) flow/final.tcl)
@@ -197,8 +273,7 @@ $(PART)/6_final.odb: $(PART)/final.sha
 		--top-metal $(PART_ROUTE_TOP))
 
 # Views of the routed partition for the top, one session a corner
-$(PART)/views.sha: $(PART)/6_final.odb FORCE
-	@$(HASH) $@ $< flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(BACKEND)
+$(PART)/views.sha: $(PART)/6_final.odb
 
 ROUTED_VIEWS_ENV := STAGE_DB=$(PART)/6_final.odb SPEF_PREFIX=$(PART)/6_final VIEW_DIR=$(PART)/views
 
@@ -208,78 +283,69 @@ $(PART)/views/egs_part.lef: $(PART)/views.sha
 	$(call run,$(PART),views_ss,$(PART_ENV) CORNER=ss $(ROUTED_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
 
 # Top
-$(TOP)/synth.sha: FORCE
-	@$(HASH) $@ $(TOP_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl flow/config.mk $(SETTINGS)
-
 $(TOP)/1_synth.v: $(TOP)/synth.sha
 	$(call run,$(TOP),synth,env DESIGN=egs_top RESULT_DIR=$(TOP) BLACKBOXES=egs_part RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
 
-$(TOP)/floorplan.sha: $(TOP)/1_synth.v $(TOP_VIEWS)/egs_part.lef FORCE
-	@$(HASH) $@ $(TOP)/1_synth.v $(PART_VIEWS) flow/floorplan_top.tcl flow/floorplan_checks.tcl flow/scan.tcl $(COMMON_TCL) $(TOP_SDC) $(SETTINGS)
+$(TOP)/floorplan.sha: $(TOP)/1_synth.v $(PART_VIEWS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
 	$(call run,$(TOP),floorplan,$(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl)
 
-$(TOP)/pdn.sha: $(TOP)/2_floorplan.odb FORCE
-	@$(HASH) $@ $< flow/pdn_top.tcl $(COMMON_TCL) $(SETTINGS)
+$(TOP)/pdn.sha: $(TOP)/2_floorplan.odb
 
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sha
 	$(call run,$(TOP),pdn,$(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/global.sha: $(TOP)/3_pdn.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(TOP_SDC) $(SETTINGS) \
-		$(TOP_ONLY) --setting 'SCAN_CHAINS=$(TOP_CHAINS)'
+$(TOP)/global.sha: $(TOP)/3_pdn.odb $(PART_VIEWS)
 
 $(TOP)/4_1_global.odb: $(TOP)/global.sha
 	$(call run,$(TOP),global_place,$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/shift.sha: $(TOP)/4_1_global.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/check_mode.tcl $(COMMON_TCL) $(TOP_SHIFT_SDC)
+$(TOP)/shift.sha: $(TOP)/4_1_global.odb $(PART_VIEWS)
 
 $(TOP)/shift_check.done: $(TOP)/shift.sha
 	$(call run,$(TOP),shift_check,$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) STAGE_DB=$(TOP)/4_1_global.odb $(OPENROAD) flow/check_mode.tcl)
 	@touch $@
 
-$(TOP)/place.sha: $(TOP)/4_1_global.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(TOP_SDC) $(SETTINGS)
+$(TOP)/place.sha: $(TOP)/4_1_global.odb $(PART_VIEWS)
 
 $(TOP)/4_place.odb: $(TOP)/place.sha
 	$(call run,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/place.tcl)
 	$(call run,$(TOP),image,$(LAYOUT_PYTHON) scripts/layout_image.py $(TOP)/reports/place_boxes.txt $(TOP)/reports/place.png)
 
 # Clock tree
-$(TOP)/cts.sha: $(TOP)/4_place.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/cts_top.tcl flow/clock.tcl flow/blocks.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
+$(TOP)/cts.sha: $(TOP)/4_place.odb $(PART_VIEWS)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sha
 	$(call run,$(TOP),cts,$(TOP_ROUTE_ENV) $(OPENROAD) flow/cts_top.tcl)
 
 # Global route, judged before detailed routing starts
-$(TOP)/groute.sha: $(TOP)/4_cts.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/groute.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND) $(TOP_ONLY)
+$(TOP)/groute.sha: $(TOP)/4_cts.odb $(PART_VIEWS)
 
 $(TOP)/5_1_groute.odb: $(TOP)/groute.sha
 	$(call run,$(TOP),groute,$(TOP_ROUTE_ENV) $(OPENROAD) flow/groute.tcl)
 
-$(TOP)/route.sha: $(TOP)/5_1_groute.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/route.tcl $(BACKEND_TCL) $(TOP_SDC) $(BACKEND)
+$(TOP)/route.sha: $(TOP)/5_1_groute.odb $(PART_VIEWS)
 
 $(TOP)/5_route.odb: $(TOP)/route.sha
 	$(call run,$(TOP),route,$(TOP_ROUTE_ENV) $(OPENROAD) flow/route.tcl)
 
-# ECO on the routed database, timed with its own extraction
-$(TOP)/eco.sha: $(TOP)/5_route.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(TOP_SDC) $(ECO)
+# ECO on the routed database, timed with its own extraction: threshold
+# swaps, then a resizing round with incremental routing
+$(TOP)/eco.sha: $(TOP)/5_route.odb $(PART_VIEWS)
 
 $(TOP)/5_eco.odb: $(TOP)/eco.sha
 	$(call run,$(TOP),eco_extract,$(TOP_ROUTE_ENV) STAGE_DB=$(TOP)/5_route.odb \
 		SPEF_PREFIX=$(TOP)/eco/5_route $(OPENROAD) flow/extract.tcl)
 	$(call run,$(TOP),eco,$(TOP_ROUTE_ENV) $(OPENROAD) flow/eco.tcl)
 
+$(TOP)/resize.sha: $(TOP)/5_eco.odb $(PART_VIEWS)
+
+$(TOP)/5_resize.odb: $(TOP)/resize.sha
+	$(call run,$(TOP),resize,$(TOP_ROUTE_ENV) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) $(OPENROAD) flow/eco_resize.tcl)
+
 # Final database, netlist, SPEF and GDS, with the routed partition's own GDS
-$(TOP)/final.sha: $(TOP)/5_eco.odb $(PART)/6_final.odb FORCE
-	@$(HASH) $@ $< $(PART_VIEWS) $(PART)/6_final.gds flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
-		$(TOP_SDC) $(BACKEND)
+$(TOP)/final.sha: $(TOP)/5_resize.odb $(PART_VIEWS) $(PART)/6_final.gds
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
 	$(call run,$(TOP),final,$(TOP_ROUTE_ENV) $(OPENROAD) flow/final.tcl)

@@ -63,12 +63,16 @@ proc load_stage {odb {corners {ss ff}}} {
 }
 
 # Wire parasitics per layer from the kit, and resistance for M8 and M9, which
-# it leaves without any (the extraction rules' values).
+# it leaves without any (the extraction rules' values). A level may correct
+# the kit's figures from its own extraction in flow/rc_LEVEL.tcl.
 proc read_rc {} {
-  global kit_dir
+  global kit_dir design
   source $kit_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  if {[file exists flow/rc_$design.tcl]} {
+    source flow/rc_$design.tcl
+  }
 }
 
 # Tracks of both levels: the kit's pitches, but M6 starts at 12 nm like M4.

@@ -1,76 +1,79 @@
-# Flow settings for the stages of both levels
+# Flow settings by stage, for both levels
+#
+# Each stage hashes only the settings it reads (the *_SETTINGS lists in the
+# Makefile), so a setting of one level never restarts the other.
 
-# Threshold flavours. The first gives flops, ties and clock buffers. ABC maps
-# to SYNTH_VT_FLAVOURS only, so SLVT enters through repair alone.
+# Threshold flavours
+# The first gives flops, ties and clock buffers. ABC maps to
+# SYNTH_VT_FLAVOURS only, so SLVT enters through repair alone.
 export VT_FLAVOURS ?= LVT RVT SLVT
 export SYNTH_VT_FLAVOURS ?= LVT RVT
 
-# Core clock period for mapping, in ps
+# Synthesis
 export SYNTH_PERIOD_PS ?= 941
 
-# Partition outline: synthesised cell area plus a margin for scan, clock
-# tree and repair, at the specification's utilisation, height over width
+# Partition outline
+# Synthesised cell area plus a margin for scan, clock tree and repair, at
+# the specification's utilisation, height over width
 export PART_UTILISATION ?= 0.56
 export PART_CELL_MARGIN ?= 1.20
 export PART_ASPECT ?= 1.45
 
-# Global placement target density of the standard cells
-export PLACE_DENSITY ?= 0.60
+# Global placement
+# The spine holds about 4,000 um2 of cells in about 34,000 um2, so at the
+# partition's density the top's logic packed into two blocks at the inner
+# corners of the partitions, where their pins are densest, and the first
+# global route of run top-3 kept 29 overflowing edges there after 50 rounds.
+export PART_PLACE_DENSITY ?= 0.60
+export TOP_PLACE_DENSITY ?= 0.30
 
 # Clock tree
 # Clock wires are estimated on M5, where the tree is routed. The partition's
 # mean insertion at its registers (SS) must stay within its target, because
-# the top balances its own registers against it. The plan's first figure was
-# 200 ps; the built tree has three to four buffer levels and a clock gate
-# level, about 305 ps at SS.
+# the top balances its own registers against it. The built tree has three to
+# four buffer levels and a clock gate level, about 305 ps at SS.
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PART_INSERTION_TARGET_PS ?= 320
 
-# Timing repair after the tree and at global route, in ps. Detailed routing
-# cost the partition about 30 ps of setup against the global route's
-# estimate, so repair aims that far above zero. The hold margin covers the 4
-# to 6 ps by which hold inside a partition reads worse in flat timing, and
-# what routing takes off.
+# Timing repair after the tree and at global route, in ps
+# Detailed routing cost the partition about 30 ps of setup against the
+# global route's estimate, so repair aims that far above zero.
 export SETUP_MARGIN_PS ?= 30
-export HOLD_MARGIN_PS ?= 15
-export SLEW_MARGIN_PCT ?= 20
+export PART_HOLD_MARGIN_PS ?= 15
+export TOP_HOLD_MARGIN_PS ?= 15
 
-# The ECO's threshold swaps keep this much slack of the other check on each
-# swapped cell, and aim hold this far above zero, in ps
-export ECO_GUARD_PS ?= 20
-export ECO_HOLD_TARGET_PS ?= 8
+# Slew and capacitance margin of repair_design, in percent
+# The top's extracted wires carried 17 to 68% more capacitance than the
+# global-route estimate on the nets that broke the slew limit in run top-4
+# (runs/slew_rc.rst). The layer correction in flow/rc_egs_top.tcl takes the
+# per-layer part, and the margin covers the detours that remain.
+export PART_SLEW_MARGIN_PCT ?= 20
+export TOP_SLEW_MARGIN_PCT ?= 30
 
-# Routing layers: signals from M2, clocks from M4, up to M6 in the partition
-# and M7 at the top. M8 and M9 carry only the supply mesh.
+# Fanout and legalisation at the top
+# High-fanout nets of the spine (94 and 78 loads on one buffer) read 378 ps
+# of slew once extracted, against 320, while global-route estimates passed.
+# Repair buffers that land over a partition are legalised into the spine,
+# up to the displacement given (um, x and y).
+export TOP_MAX_FANOUT ?= 40
+export TOP_MAX_DISPLACEMENT ?= 160 40
+
+# Routing layers
+# Signals from M2 and clocks from M4, up to M6 in the partition and M7 at
+# the top. M8 and M9 carry only the supply mesh.
 export PART_ROUTE_TOP ?= M6
 export TOP_ROUTE_TOP ?= M7
 export ROUTE_ADJUSTMENT ?= 0.25
 export DETAILED_ROUTE_ITERATIONS ?= 64
 
-FLOW_SETTINGS := VT_FLAVOURS SYNTH_VT_FLAVOURS SYNTH_PERIOD_PS PART_UTILISATION \
-	PART_CELL_MARGIN PART_ASPECT PLACE_DENSITY
-
-# Stages from the clock tree on hash these as well
-BACKEND_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS \
-	SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT PART_ROUTE_TOP TOP_ROUTE_TOP ROUTE_ADJUSTMENT \
-	DETAILED_ROUTE_ITERATIONS
-
-# The ECO stage hashes these as well
-ECO_SETTINGS := ECO_GUARD_PS ECO_HOLD_TARGET_PS
-
-# Top only
-# The spine holds about 4,000 um2 of cells in about 34,000 um2, so at the
-# partition's placement density the top's logic packed into two blocks at
-# the inner corners of the partitions, where their pins are densest, and the
-# first global route of run top-3 kept 29 overflowing edges there after 50
-# rounds. A lower density spreads it.
-export TOP_PLACE_DENSITY ?= 0.30
-# High-fanout nets of the spine (94 and 78 loads on one buffer) read 378 ps
-# of slew once extracted, against 320, while global-route estimates passed.
-export TOP_MAX_FANOUT ?= 40
-# Repair buffers that land over a partition are legalised into the spine,
-# up to this far (um, x and y): half a partition's width and more.
-export TOP_MAX_DISPLACEMENT ?= 160 40
-
-TOP_SETTINGS := TOP_PLACE_DENSITY TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT
+# ECO on the routed database
+# Threshold swaps keep ECO_GUARD_PS of the other check's slack on each
+# swapped cell and aim hold this far above zero. Hold inside the partition
+# reads 4 to 6 ps worse in flat timing than alone.
+export ECO_GUARD_PS ?= 20
+export PART_ECO_HOLD_TARGET_PS ?= 12
+export TOP_ECO_HOLD_TARGET_PS ?= 8
+# The resizing round repairs slew and capacitance on the extracted wires
+# with this margin, in percent.
+export ECO_SLEW_MARGIN_PCT ?= 20

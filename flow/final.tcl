@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/backend.tcl
 
-load_stage $result_dir/5_eco.odb
+load_stage $result_dir/5_resize.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 global_connect

@@ -168,6 +168,7 @@ module egs_lane
   logic [1:0][ACC_SETS-1:0]               fill_r;
   logic [1:0][ACC_SETS-1:0]               set_full_r;
   logic [1:0][ACC_SETS-1:0][SET_BITS-1:0] queue_next_r;
+  logic [ACC_SETS-1:0][SET_BITS-1:0]      queue_next;
   logic [1:0][COUNT_BITS-1:0]             queue_count_r;
   logic [1:0][ACC_SETS-1:0]               shown_next_r;
 
@@ -239,6 +240,7 @@ module egs_lane
   assign load = load_r[release_set];
   assign fill = fill_r[release_set];
   assign shown_next = shown_next_r[release_set];
+  assign queue_next = queue_next_r[release_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,7 +277,7 @@ module egs_lane
       if (!rst_n) begin
         queue[entry] <= '0;
       end else begin
-        queue[entry] <= queue_next_r[release_set][entry];
+        queue[entry] <= queue_next[entry];
       end
     end
   end
