@@ -439,11 +439,11 @@ define expect_fail
 endef
 
 .PHONY: own-checks scan-shift four-state clock-report flat-timing check-channels scan-in-loads scan-in-loads-fault \
-	scan-shift-fault four-state-fault clock-report-fault flat-timing-fault check-channels-fault
+	scan-shift-fault four-state-fault clock-report-fault flat-timing-fault check-channels-fault check-review-fault
 
 OWN_CHECKS := scan-shift scan-in-loads four-state clock-report flat-timing check-channels
 OWN_FAULTS := scan-shift-fault scan-in-loads-fault four-state-fault clock-report-fault flat-timing-fault \
-	check-channels-fault
+	check-channels-fault check-review-fault
 
 # Every check and every fault test, each run whatever the others gave
 own-checks:
@@ -547,7 +547,7 @@ flat-timing-fault: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	  env $(FLAT_ENV) TOP_NETLIST=$(OWN)/fault/slow_top.v MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl,\
 	  "stream 0 bank 3 setup ss" "stream 3 bank 3 setup ss")
 
-# Channels between the partition pairs and the spine between each pair
+# Channels, the spine, E2 against the crossbar band and top M6 straps
 check-channels:
 	env ODB=$(TOP)/$(OWN_STAGE).odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -558,6 +558,20 @@ check-channels-fault:
 	$(call expect_fail,check-channels-fault,$(OWN)/fault/channel_check.log,\
 	  env ODB=$(OWN)/fault/channel.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "west channel between the pairs .* limit" "east channel between the pairs .* limit")
+
+# E2 against the crossbar band, and top M6 straps against the partition pins
+check-review-fault:
+	@mkdir -p $(OWN)/fault
+	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/e2.odb $(OPENROAD) tests/cases/damage_e2.tcl \
+	  > $(OWN)/fault/damage_e2.log 2>&1 || { tail -5 $(OWN)/fault/damage_e2.log; exit 1; }
+	$(call expect_fail,check-review-fault,$(OWN)/fault/e2_check.log,\
+	  env ODB=$(OWN)/fault/e2.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "E2 register .* north of the crossbar band")
+	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/m6_strap.odb $(OPENROAD) tests/cases/damage_m6_strap.tcl \
+	  > $(OWN)/fault/damage_m6_strap.log 2>&1 || { tail -5 $(OWN)/fault/damage_m6_strap.log; exit 1; }
+	$(call expect_fail,check-review-fault,$(OWN)/fault/m6_strap_check.log,\
+	  env ODB=$(OWN)/fault/m6_strap.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "top M6 strap of VDD .* from u_part0/")
 
 # Sign-off: both levels to GDS with the partition's views, the command on each
 # level, then the own checks and the floorplan check on the final databases.

@@ -68,7 +68,7 @@ Bench runs are named by their plusarg. The last column names the run or check th
      - With E2 at the centre line, the E1 to E2 bus (304 nets) runs through the crossbar band beside the south pair's returning E2 to E3 bus. The band then carries 2,594 vertical nets against 2,868 usable tracks in 80 um (90%).
      - serious
      - E2 sits about 40 um south of the centre line, below the crossbar band. The worst cut falls to 2,290 nets (80%).
-     - first top-level global route, run record
+     - first top-level global route, run record, floorplan check of the placed and final top (every E2 register south of the span of the copies' ``rd_`` and ``lane_`` pins)
    * - m1
      - With one accumulator set, a lane needs up to four idle cycles between bags, not one.
      - minor
@@ -148,4 +148,4 @@ Bench runs are named by their plusarg. The last column names the run or check th
      - A spine grid built like the partition's, with M6 strap pairs every 4.32 um, ends its straps on the partition edge and lands on about a sixth of the M6 pin slots, where pins cannot be reached or short to the strap.
      - minor
      - The spine gets M1 and M2 rails, M5 straps and the M7 straps, and no M6.
-     - floorplan pin-track check in CI, first top-level global route (pin access)
+     - floorplan pin-track check in CI, floorplan check of the placed and final top (no top M6 power strap within the M6 spacing of a partition M6 pin), first top-level global route (pin access)

@@ -1,7 +1,7 @@
 # Placed partition against the floorplan and scan targets
 #
 # openroad -exit scripts/check_floorplan.tcl with ODB (the placed partition,
-# or the floorplanned top) and the targets in the environment.
+# or the placed top) and the targets in the environment.
 # Exits non-zero on any miss, and on anything that it cannot read.
 
 set faults {}
@@ -82,6 +82,147 @@ if {[$block getName] eq "egs_top"} {
       } else {
         pass [format "spine between the %s pair %.3f um" $pair [um $spine]]
       }
+    }
+
+    # E2 south of the crossbar band
+    # The crossbar muxes and E7 registers sit beside the copies' rd_ and
+    # lane_ pins, so the band is the span of those pins over all four copies.
+    # Every E2 register must lie wholly south of it, or the E1 to E2 bus runs
+    # through the band.
+    set centre [expr {([lindex [dict get $boxes u_part0] 3] + [lindex [dict get $boxes u_part2] 1]) / 2}]
+    set band_south ""
+    set band_north ""
+    foreach name {u_part0 u_part1 u_part2 u_part3} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {![regexp {^(rd|lane)_} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {$band_south eq "" || [$box yMin] < $band_south} {
+          set band_south [$box yMin]
+        }
+        if {$band_north eq "" || [$box yMax] > $band_north} {
+          set band_north [$box yMax]
+        }
+      }
+    }
+    set registers 0
+    set northmost ""
+    set unplaced 0
+    set inside 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^u_ingress[./]e2_} [$inst getName]] || !([string match DFF* $master] || [string match SDF* $master])} {
+        continue
+      }
+      incr registers
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        incr unplaced
+        continue
+      }
+      set box [$inst getBBox]
+      if {$northmost eq "" || [$box yMax] > [lindex $northmost 1]} {
+        set northmost [list [$inst getName] [$box yMax]]
+      }
+      if {$band_south ne "" && [$box yMax] > $band_south} {
+        incr inside
+        if {$inside <= 5} {
+          fault [format "E2 register %s reaches y %.3f um, north of the crossbar band's south edge at %.3f um" \
+            [$inst getName] [um [$box yMax]] [um $band_south]]
+        }
+      }
+    }
+    if {$band_south eq ""} {
+      fault "no rd_ or lane_ pins on the copies, so the crossbar band is unknown"
+    } elseif {$registers == 0} {
+      fault "no E2 register (u_ingress.e2_*) in the spine"
+    } elseif {$unplaced} {
+      fault "$unplaced of $registers E2 registers are not placed"
+    } elseif {$inside} {
+      fault "$inside of $registers E2 registers lie in or north of the crossbar band"
+    } else {
+      lassign $northmost name y
+      pass [format "%d E2 registers south of the crossbar band, the northmost at y %.3f um (%s), band %.3f to %.3f um, centre line %.3f um" \
+        $registers [um $y] $name [um $band_south] [um $band_north] [um $centre]]
+    }
+
+    # No top M6 strap against a partition M6 pin
+    # Pin shapes come from the partition's abstract, moved into place by each
+    # copy's orientation and origin. Vias are left out, because the top joins
+    # the partitions' grids with M6 to M7 vias on purpose.
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set pins {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [$master getName] ne "egs_part"} {
+        continue
+      }
+      set orient [$inst getOrient]
+      lassign [$inst getOrigin] origin_x origin_y
+      set flip_x [expr {$orient in {MY R180} ? -1 : 1}]
+      set flip_y [expr {$orient in {MX R180} ? -1 : 1}]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $m6} {
+              continue
+            }
+            set x0 [expr {$origin_x + $flip_x * [$shape xMin]}]
+            set x1 [expr {$origin_x + $flip_x * [$shape xMax]}]
+            set y0 [expr {$origin_y + $flip_y * [$shape yMin]}]
+            set y1 [expr {$origin_y + $flip_y * [$shape yMax]}]
+            lappend pins [list "[$inst getName]/[$mterm getName]" \
+              [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          }
+        }
+      }
+    }
+    set straps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $m6} {
+            lappend straps [list [$net getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+        }
+      }
+    }
+    set nearest ""
+    set against 0
+    foreach strap $straps {
+      lassign $strap net sx0 sy0 sx1 sy1
+      set strap_spacing [$m6 getSpacing [expr {min($sx1 - $sx0, $sy1 - $sy0)}]]
+      foreach pin $pins {
+        lassign $pin pin_name px0 py0 px1 py1
+        set dx [expr {max(0, $px0 - $sx1, $sx0 - $px1)}]
+        set dy [expr {max(0, $py0 - $sy1, $sy0 - $py1)}]
+        set gap [expr {hypot($dx, $dy)}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+          set nearest [list $gap $net $pin_name]
+        }
+        set spacing [expr {max($strap_spacing, [$m6 getSpacing [expr {min($px1 - $px0, $py1 - $py0)}]])}]
+        if {$gap < $spacing} {
+          incr against
+          if {$against <= 5} {
+            fault [format "top M6 strap of %s at (%.3f %.3f) to (%.3f %.3f) um lies %.3f um from %s, spacing %.3f um" \
+              $net [um $sx0] [um $sy0] [um $sx1] [um $sy1] [um $gap] $pin_name [um $spacing]]
+          }
+        }
+      }
+    }
+    if {[llength $pins] == 0} {
+      fault "no M6 pin shapes on the partition copies"
+    } elseif {$against} {
+      fault "$against top M6 strap and partition M6 pin pairs within the M6 spacing"
+    } elseif {[llength $straps] == 0} {
+      pass "no top M6 power strap, [llength $pins] partition M6 pin shapes"
+    } else {
+      lassign $nearest gap net pin_name
+      pass [format "%d top M6 strap shapes, the nearest %.3f um from a partition M6 pin (%s to %s), %d pin shapes" \
+        [llength $straps] [um $gap] $net $pin_name [llength $pins]]
     }
   }
   if {[llength $faults]} {
