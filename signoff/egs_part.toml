@@ -63,6 +63,12 @@ reason = "scan flops and chains are inserted in the placed database, after synth
 [power]
 mode = "func"
 
+# Partition-level bench at the egs_part ports, for what the spine hides
+[[extra_bench]]
+top = "egs_part_tb"
+files = ["tb/egs_part_tb.sv"]
+plusargs = ["+test=pooling +seed=21", "+test=resets +seed=22"]
+
 # ECCINJ stores bits 3:0, 14:8 and 22:16 of a register write, and the other
 # bits read as zero, so these write-data inputs drive nothing.
 [[allow]]
