@@ -81,7 +81,7 @@ The first three are the partition's and the last three the top's. Only the lane'
    * - 27, register-access capture loads in every cycle but the issue cycle
      - equivalent for every input sequence that the specification allows
 
-The long counters stay as survivors. The partition bench runs at about 213,000 cycles a second (Verilator reports 200 µs of simulated time a second for both runs), so the uncorrectable counter would take about 5.4 hours. The top's bench runs at 31 to 69 µs a second, so 2\ :sup:`26` discarded bags would take at least 15 minutes even at one a cycle.
+The long counters stay as survivors. A preset by the testbench is no way round it either, because the mutant check builds the bench against a flattened netlist in which the counter registers have no hierarchical names (a ``force`` on ``dut.u_csr.u_uncorrectable.count`` stops Verilator with "Can't find definition of 'u_csr'" on the mutant check's own file list, and builds on the RTL). The partition bench runs at about 213,000 cycles a second (Verilator reports 200 µs of simulated time a second for both runs), so the uncorrectable counter would take about 5.4 hours. The top's bench runs at 31 to 69 µs a second, so 2\ :sup:`26` discarded bags would take at least 15 minutes even at one a cycle.
 
 Mutant 17 is not equivalent in the strict sense, but no test written from the specification can catch it. The entries at and above the queue's count are never read for a release, and they reach the head only when the queue empties. The shown set then follows the stale entry while no set is full, so the mutant changes ``pool_data``, ``pool_bag`` and ``pool_error`` only while ``pool_valid`` is low, where the specification leaves them undefined. A copy of the bench that printed ``pool_bag`` in those cycles showed the reset tag of set 1 where the RTL shows the tag of the set just released. The spine never captures a partition's pool outputs without a grant, so the top cannot see the difference either.
 
