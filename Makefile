@@ -187,7 +187,15 @@ endef
 
 # A stage's stamp over its source stamp and the results it reads
 %.sha: %.src
-	@$(HASH) $@ $^
+	@$(HASH) $@ $^ $(foreach result,$(STAGE_RESULT),--result $(result))
+
+# The result of each stage, which its stamp removes when it changes
+$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb global:4_1_global.odb \
+	shift:shift_check.done place:4_place.odb cts:4_cts.odb groute:5_1_groute.odb route:5_route.odb eco:5_eco.odb \
+	resize:5_resize.odb final:6_final.odb,$(foreach level,$(PART) $(TOP),\
+	$(eval $(level)/$(word 1,$(subst :, ,$(stage))).sha: private STAGE_RESULT = $(level)/$(word 2,$(subst :, ,$(stage))))))
+$(PART)/views_placed.sha: private STAGE_RESULT = $(PART)/views_placed/egs_part.lef
+$(PART)/views.sha: private STAGE_RESULT = $(PART)/views/egs_part.lef
 
 # Partition
 $(PART)/1_synth.v: $(PART)/synth.sha
@@ -443,7 +451,7 @@ endef
 
 OWN_CHECKS := scan-shift scan-in-loads four-state clock-report flat-timing check-channels
 OWN_FAULTS := scan-shift-fault scan-in-loads-fault four-state-fault clock-report-fault flat-timing-fault \
-	check-channels-fault check-review-fault
+	check-channels-fault check-review-fault ir-split-fault
 
 # Every check and every fault test, each run whatever the others gave
 own-checks:
@@ -572,6 +580,20 @@ check-review-fault:
 	$(call expect_fail,check-review-fault,$(OWN)/fault/m6_strap_check.log,\
 	  env ODB=$(OWN)/fault/m6_strap.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "top M6 strap of VDD .* from u_part0/")
+
+# Worst IR path of the top's sign-off run, by layer
+.PHONY: ir-split ir-split-fault
+
+ir-split:
+	python3 scripts/ir_split.py $(SIGNOFF)/egs_top/ir VDD
+	python3 scripts/ir_split.py $(SIGNOFF)/egs_top/ir VSS
+
+ir-split-fault:
+	@mkdir -p $(OWN)/fault/ir
+	cp $(SIGNOFF)/egs_top/ir/VDD.tcl $(SIGNOFF)/egs_top/ir/VDD.voltage.csv $(OWN)/fault/ir/
+	head -c 20000000 $(SIGNOFF)/egs_top/ir/VDD.current.csv > $(OWN)/fault/ir/VDD.current.csv
+	$(call expect_fail,ir-split-fault,$(OWN)/fault/ir_split.log,\
+	  python3 scripts/ir_split.py $(OWN)/fault/ir VDD,"is not a resistor row")
 
 # Sign-off: both levels to GDS with the partition's views, the command on each
 # level, then the own checks and the floorplan check on the final databases.

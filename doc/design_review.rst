@@ -147,5 +147,5 @@ Bench runs are named by their plusarg. The last column names the run or check th
    * - m16
      - A spine grid built like the partition's, with M6 strap pairs every 4.32 um, ends its straps on the partition edge and lands on about a sixth of the M6 pin slots, where pins cannot be reached or short to the strap.
      - minor
-     - The spine gets M1 and M2 rails, M5 straps and the M7 straps, and no M6.
+     - The spine's M6 straps end 2 um short of the partitions, so none lies against an M6 pin slot.
      - floorplan pin-track check in CI, floorplan check of the placed and final top (no top M6 power strap within the M6 spacing of a partition M6 pin), first top-level global route (pin access)

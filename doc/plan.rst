@@ -287,7 +287,7 @@ Each partition chain comes out on its own top port, which gives 4 x 5 + 6 + 1 = 
 Power
 -----
 
-The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Over the macros the M5 straps cross the macros' M4 rails. The top adds M7 straps at a sparse pitch and an M8 and M9 mesh over the whole die, and joins the partitions from M7. The spine's own rows get M1 and M2 rails and M5 straps joined to the M7 straps. The spine has no M6 straps, because they would end on the partitions' M6 pins at the spine edge.
+The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end 2 um short of the partitions, so they stay off the M6 pins at the spine edge.
 
 The requirements allow 3% static IR drop per rail. Since the drops of the two levels add, the limit is split between them.
 
@@ -331,7 +331,158 @@ The IR analysis counts each macro as if it read in each cycle.
      -
      - 28 (112 for the slice)
 
-The logic's power comes from the activity of the testbench's workload run. The top is fed at assumed bumps on a 50 um pitch for each rail, about 56 per rail over the die. Each bump is modelled as its 16 um pad footprint on the M9 straps, because a single source point reads more drop than the pad gives.
+The logic's power comes from the activity of the testbench's workload run. The top is fed at assumed bumps on a 50 um pitch for each rail, with VDD at x and y = 25 + 50k um and VSS at 50k um. That gives 63 VDD and 56 VSS bumps over the die. Each bump is modelled as its 16 um pad footprint on one M9 strap, because a single source point reads more drop than the pad gives.
+
+Top grid
+~~~~~~~~
+
+In the power check of run top-4 the slice draws 328.9 mW, which is 470 mA at 0.7 V. Each partition copy draws 78.3 mW (112 mA), so the copies take 447 mA and the spine 22 mA. Over a copy this is 3.7 uA/um2, or 9.3 mA for each 50 x 50 um bump cell, and 2.9 mA for each of its 39 pin stripes per rail.
+
+Run top-4 read 5.93% on VDD and 6.42% on VSS against the top's 2.0%. We split the worst path of each rail from the ir check's own current and voltage files with ``scripts/ir_split.py``. It walks from the worst pin to a bump along the resistor with the most current, and gives each step its drop from the check's sheet and via resistances. The path sums agree with the check's figure within 1%.
+
+.. list-table:: Worst path of run top-4, in mV
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - VDD, u_part3
+     - VSS, u_part0
+   * - bump pad and M9
+     - 0.0
+     - 0.0
+   * - V8
+     - 0.4
+     - 0.4
+   * - M8
+     - 0.1
+     - 20.1
+   * - V7
+     - 0.4
+     - 0.4
+   * - M7
+     - 17.0
+     - 2.5
+   * - V6 (M6 to M7)
+     - 0.3
+     - 0.8
+   * - partition M6 pin stripe
+     - 22.8
+     - 20.8
+   * - path sum (check)
+     - 41.1 (41.5)
+     - 45.0 (44.9)
+
+The check draws each copy's current at the midpoint of each of its M6 pin stripes, and every midpoint lies on the copy's centre line, 9 to 12 um from the nearest M7 strap of run top-4. Nearly all of the drop was the pin stripe and the strap that carried the copy's current to its centre line. In the layout the partition draws that current along the stripes through its M5 straps at 5.4 um, so the top grid is sized for that case and also puts a strap pair on every centre line.
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - layer
+     - width
+     - pitch per rail
+     - placement and reason
+   * - M7, copies
+     - 0.544 um
+     - 10.8 um
+     - VDD and VSS 0.616 um apart. One pair straddles the copy's centre line (VDD 0.308 um west, VSS 0.308 um east), and the outer pairs lie 6.8 um inside its edges. Every pin stripe is crossed every 10.8 um, and its midpoint is 0.3 um from a via. The width is the largest that the kit's M7 width table allows.
+   * - M7, spine
+     - 0.544 um
+     - 21.6 um
+     - Unchanged, because the spine's routing uses most of its M7 tracks.
+   * - M8
+     - 2.0 um
+     - 6.0 um
+     - VDD and VSS alternate 1.0 um apart, the kit's widest M8 at its wide-metal spacing.
+   * - M9
+     - 2.0 um
+     - 7.143 um
+     - VDD and VSS 1.571 um apart, so that one strap of each rail runs on every column of that rail's bumps.
+
+Each M6 to M7 crossing has 4 x 7 = 28 V6 cuts at a 78 nm pitch (0.29 ohm), each M7 to M8 crossing 26 x 7 = 182 V7 cuts (0.045 ohm) and each M8 to M9 crossing 17 x 18 = 306 V8 cuts at a 114 nm pitch (0.021 ohm). The cut pitches keep the kit's V6 and V8 spacing.
+
+The expected drop of each part follows from the current per strap. A strap that carries i per um and is fed every p um drops i r p^2/8, with r its resistance per um. For the bump we take the M8 and M9 mesh as sheets of 1.2 and 1.4 ohm per square and the bump cell as a disc around a 16 um pad.
+
+.. list-table:: Expected drop of a copy's worst path, current drawn along its stripes
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - part
+     - current and resistance
+     - mV
+   * - M6 pin stripe
+     - 0.020 mA/um over 10.8 um at 1.32 ohm/um, and 6.8 um past the outer pair
+     - 0.4 to 0.6
+   * - V6
+     - 0.22 mA through 0.29 ohm
+     - 0.06
+   * - M7
+     - 0.040 mA/um over 6.0 um at 0.74 ohm/um
+     - 0.13
+   * - V7
+     - 0.24 mA through 0.045 ohm
+     - 0.01
+   * - M8 and M9
+     - 9.3 mA spread from the pad over a 50 um cell
+     - about 3
+   * - V8 and pad
+     - under the pad
+     - under 0.1
+   * - total, inside the bump array
+     -
+     - about 4 (0.6%)
+
+We measured the grid before routing is redone. The routed top-4 database with its VDD and VSS wiring replaced by this grid went through the sign-off ir check alone, with the bump file written for the new grid. This is a scratch analysis on the routed top-4 database, not a sign-off run. We also reran the check's own solver script on a copy of that database in which small loads at each copy's 1,053 M5 strap crossings per rail draw its current. This is the distributed case.
+
+.. list-table:: Scratch analysis of the new grid on the routed top-4 database
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - VDD
+     - VSS
+   * - ir check, worst
+     - 8.43 mV (1.20%), u_part3
+     - 8.84 mV (1.26%), u_part0
+   * - its path, M8
+     - 6.7
+     - 7.2
+   * - its path, V6 and M7
+     - 1.2
+     - 1.2
+   * - its path, other parts
+     - 0.3
+     - 0.4
+   * - distributed case, worst
+     - 6.40 mV (0.91%)
+     - 8.97 mV (1.28%)
+   * - distributed case, worst place
+     - south-east die corner, u_part1 (367.6, 2.0)
+     - south-west die corner, u_part0 (1.2, 7.0)
+
+In the check's model the drop still lands on the centre lines, where the M8 mesh carries each copy's current sideways from the bump columns 21 to 28 um away. In the distributed case the worst pins sit in die corners outside the bump array, 48 um (VDD) and 65 um (VSS) from the nearest bump of their rail, which the estimate above does not cover. The VDD corner path is M8 3.1 mV, M9 1.6 mV, the pin stripe 1.1 mV and M7 0.5 mV. The new grid leaves the bump count unchanged and moves every feed point onto the strap centred on its bump column.
+
+.. list-table:: M7 tracks, 64 nm pitch
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - region
+     - tracks
+     - power, top-4
+     - power, new
+     - top-4 signal wires
+   * - each partition copy
+     - 2,247
+     - 196 (7 pairs)
+     - 273 (13 pairs)
+     - 1.9 um on 5 tracks at the pin edge
+   * - spine
+     - 1,255
+     - 112 (4 pairs)
+     - 112 (4 pairs)
+     - unchanged
+
+A strap pair with its 72 nm spacing on both sides takes 21 tracks. Over the copies the top of run top-4 routed no M7 apart from a few pin stubs at the spine edge, and the outer pairs stay 6.8 um from that edge.
 
 Floorplan
 ---------

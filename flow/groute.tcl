@@ -54,6 +54,16 @@ global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion_repaired.rpt
 set route_log [utl::teeStringEnd]
 check_placement -verbose -report_file_name $report_dir/groute_violations.txt
+
+# The incremental route reroutes only the repaired nets in one pass, which
+# left one overflowing M3 edge in the partition once. A full route with
+# congestion rounds then clears it.
+if {[route_overflow $route_log] > 0} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/congestion_rerouted.rpt
+  set route_log [utl::teeStringEnd]
+}
 estimate_parasitics -global_routing
 
 # Checks

@@ -1,4 +1,4 @@
-# Top power grid: spine rails and straps, partitions joined on M7, M8 and M9 mesh
+# Top power grid: spine rails and straps, M7 over each partition, M8 and M9 mesh
 source flow/common.tcl
 
 load_stage $result_dir/2_floorplan.odb
@@ -9,16 +9,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine and die
-# M7 straps at a sparse pitch cross the partitions' M6 pins, and the M8 and
-# M9 mesh over the whole die carries the current from the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+
+# M8 and M9 carry no signals, so both take the widest strap the kit allows
+# at its wide-metal spacing. M9 puts a strap of each rail on every column of
+# that rail's bumps: VDD at x = 25 + 50k um, VSS at x = 50k um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.571 -pitch 7.143 -offset 3.139 \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,9 +33,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
+# M7 pairs at 10.8 um cross every M6 pin stripe of a copy, with one pair on
+# the copy's centre line and the outer pairs 6.8 um inside its edges.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells egs_part \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 6.820 \
+  -starts_with POWER
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
