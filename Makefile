@@ -41,7 +41,8 @@ TOP_BACKEND_TCL := $(BACKEND_TCL) flow/rc_egs_top.tcl
 # The top reads the routed partition's views. TOP_VIEWS names the placed
 # partition's instead, for a top placed before the partition is routed.
 TOP_VIEWS ?= $(PART)/views
-PART_VIEWS := $(TOP_VIEWS)/egs_part.lef $(foreach corner,ff tt ss,$(TOP_VIEWS)/egs_part_$(corner).lib)
+PART_VIEWS := $(TOP_VIEWS)/egs_part.lef $(foreach corner,ff tt ss,$(TOP_VIEWS)/egs_part_$(corner).lib \
+	$(TOP_VIEWS)/egs_part_$(corner)_early.lib)
 CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -92,7 +93,7 @@ PART_SOURCES := \
 		$(call settings,$(PART_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(PART_CHAINS)') \
 	$(call sources,$(PART)/shift.src,flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/place.src,flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(PART)/views_placed.src,flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_CTS_SETTINGS))) \
 	$(call sources,$(PART)/groute.src,flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_GROUTE_SETTINGS))) \
@@ -103,7 +104,7 @@ PART_SOURCES := \
 		$(call settings,$(PART_RESIZE_SETTINGS))) \
 	$(call sources,$(PART)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
 		$(PART_SDC) $(call settings,$(PART_FINAL_SETTINGS))) \
-	$(call sources,$(PART)/views.src,flow/views.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS))
+	$(call sources,$(PART)/views.src,flow/views.tcl scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS))
 
 TOP_SOURCES := \
 	$(call sources,$(TOP)/synth.src,$(TOP_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
@@ -545,7 +546,7 @@ flat-timing: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	@status=0; for mode in func shift; do \
 	  log=$(OWN)/egs_top/flat_$$mode.log; \
 	  env $(FLAT_ENV) MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Flat|stream|[0-3] |far|whole|FAIL|flat)" $$log || tail -5 $$log; \
+	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|FAIL|flat)" $$log || tail -5 $$log; \
 	done; exit $$status
 
 flat-timing-fault: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
@@ -553,7 +554,7 @@ flat-timing-fault: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	python3 tests/cases/damage_flat.py $(TOP_NETLIST_OWN) $(OWN)/fault/slow_top.v
 	$(call expect_fail,flat-timing-fault,$(OWN)/fault/flat_timing.log,\
 	  env $(FLAT_ENV) TOP_NETLIST=$(OWN)/fault/slow_top.v MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl,\
-	  "stream 0 bank 3 setup ss" "stream 3 bank 3 setup ss")
+	  "stream 0 bank 3 setup ss" "stream 3 bank 3 setup ss" "parasitics missing")
 
 # Channels, the spine, E2 against the crossbar band and top M6 straps
 check-channels:

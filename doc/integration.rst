@@ -71,6 +71,8 @@ Port timing
 
 The budgets are the specification's limits. They count from the mean clock arrival at the slice's registers, not from the clock pin, so the chip sees the slice's clock latency as the latency of an ideal register. Minimum delays are 0 on all ports, and each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
+The reference is the clock pin of one spine register, the one whose latency is nearest the mean latency of all the spine's registers (each taken midway between its early and late arrival). The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers. With both corners loaded, as in the flow, one register is chosen that is nearest the mean at both corners. Sign-off loads one corner per session, so it may choose a different register at each corner. Before the clock tree is built, the delays count from the ideal clock edge. Flat timing across both levels leaves the partitions' registers out of the mean in the same way, so each port path carries the same budget there as in the top's own timing. In run top-4 at FF, the mean of the registers of both levels was 22 ps earlier than that of the spine's alone, and the register chosen from it was 21 ps earlier, so the index inputs' hold read 21 ps worse than with the spine's reference.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 14 16 40

@@ -28,3 +28,30 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# Early view
+# write_timing_model takes each output's latest arrival, so a view read for
+# hold would keep data late at the top by up to 130 ps on the pool outputs
+# (runs/flat_compare.rst). Each output's late and early arrival without
+# derates gives the early view, which the top reads with read_liberty -min.
+unset_timing_derate
+set arrivals_file $view_dir/${design}_${corner}_arrivals.txt
+set channel [open $arrivals_file w]
+foreach port [get_ports -filter "direction==output" *] {
+  set arrival {}
+  foreach delay {max min} {
+    utl::teeStringBegin
+    report_checks -to $port -path_delay $delay -digits 3
+    set text [utl::teeStringEnd]
+    if {[regexp {(-?[\d.]+)\s+data arrival time} $text -> time]} {
+      lappend arrival $time
+    }
+  }
+  if {[llength $arrival] == 2} {
+    puts $channel "[get_full_name $port] $arrival"
+  }
+}
+close $channel
+exec python3 scripts/view_early.py $view_dir/${design}_$corner.lib $arrivals_file \
+  $view_dir/${design}_${corner}_early.lib >@ stdout
+

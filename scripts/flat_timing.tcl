@@ -41,6 +41,7 @@ if {![link_design egs_top]} {
   exit 1
 }
 set copies {u_part0 u_part1 u_part2 u_part3}
+set parasitic_miss ""
 if {$spef_top ne ""} {
   # This OpenSTA keeps only the last read_spef of a corner (with the top's
   # file and one 'read_spef -path' a copy, only the last copy had wires), so
@@ -60,14 +61,50 @@ if {$spef_top ne ""} {
     puts $message
     read_spef -corner $corner $merged
   }
-  # Every driver but those of constant nets must have wires, and the nets
-  # that cross a copy's edge have theirs on the top's side only.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 5000} {
-    puts "FAIL  parasitics missing: $annotation"
+  # Every driver must have its whole net's wires, but tie cells and the
+  # copies' unloaded outputs, which drive no wire.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL  no parasitic annotation report: $annotation"
     exit 1
   }
-  puts "parasitics: [string map {\n { }} [string trim $annotation]]"
+  set channel [open $::env(FLAT_WORK)/unannotated.txt w]
+  puts $channel $annotation
+  close $channel
+  set unexplained {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name] || [string match *annotated* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        lappend unexplained "$name (not found)"
+        continue
+      }
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+      continue
+    }
+    lappend unexplained $name
+  }
+  # A miss here fails the run, but the timing below is still reported.
+  if {$partial > 0 || [llength $unexplained]} {
+    set parasitic_miss [format "parasitics missing: %d drivers partly annotated, %d loaded drivers without wires (%s)" \
+      $partial [llength $unexplained] [join [lrange $unexplained 0 9] {, }]]
+    puts "FAIL  $parasitic_miss"
+  } else {
+    puts "parasitics: $unannotated drivers without wires, all tie cells or unloaded, $partial partly annotated"
+  }
   set parasitics "extracted parasitics of both levels"
 } else {
   set parasitics "no parasitics, so wire delay is left out"
@@ -75,7 +112,52 @@ if {$spef_top ne ""} {
 
 # The top's constraints of the mode, with propagated clocks once a tree is built
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
-read_sdc $sdc
+
+# Port reference
+# The top's SDC counts every port delay from the clock pin of one register of
+# the top's own, the one whose latency is nearest the mean latency of all the
+# top's own registers at both corners (at_mean_arrival). In the top's sessions
+# a partition copy is a view and has no registers. Here the copies' registers
+# would join that mean and move the reference into a copy, so they are hidden
+# from the register list while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  global copies
+  set found {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] ni $copies} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+set sdc_failed [catch {read_sdc $sdc} message]
+set means {}
+if {!$sdc_failed && $::clock_tree_built} {
+  foreach clock {core_clk fab_clk} {
+    dict set means $clock [lmap corner $corners {format %.1f [mean_clock_arrival $clock $corner]}]
+  }
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$sdc_failed} {
+  puts "FAIL  reading $sdc: $message"
+  exit 1
+}
+dict for {clock values} $means {
+  set references [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $references] != 1} {
+    puts "FAIL  $clock has [llength $references] port references"
+    exit 1
+  }
+  set reference [lindex [split [lindex $references 0] ,] 1]
+  if {[lindex [split $reference /] 0] in $copies} {
+    puts "FAIL  the $clock port reference $reference is inside a partition copy"
+    exit 1
+  }
+  puts "port reference $clock: $reference, mean of the top's registers [join $values " and "] ps at [join $corners " and "]"
+}
+
 # The partition's constraints are not read here, so its derate on the
 # typical-only SRAM views is repeated.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
@@ -192,6 +274,9 @@ proc pair_stages {stream bank} {
 # Each pair's worst slack and the stage that gives it
 set checks {{setup max ss} {setup max ff} {hold min ss} {hold min ff}}
 set failures {}
+if {$parasitic_miss ne ""} {
+  lappend failures $parasitic_miss
+}
 set far [dict create]
 puts "Flat timing, $mode mode: [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}], $parasitics"
 puts [format "%-6s %-4s  %-20s %-20s %-20s %-20s" stream bank "setup ss (ps)" "setup ff (ps)" "hold ss (ps)" "hold ff (ps)"]
@@ -242,7 +327,7 @@ foreach failure $failures {
   puts "FAIL  $failure"
 }
 if {[llength $failures]} {
-  puts "flat timing $mode: [llength $failures] negative slacks"
+  puts "flat timing $mode: [llength $failures] misses"
   exit 1
 }
 puts "flat timing $mode: no negative slack"
