@@ -4,9 +4,10 @@
 # scripts, sources, constraints and settings, and is written while make
 # reads this file, touched only when that hash changes. NAME.sha holds the
 # hash of NAME.src and of the results the stage reads, and is touched only
-# when their content changes. A stage result depends on its NAME.sha, so
-# make redoes a stage when the content of an input changes, not its date,
-# and `make -n` shows only the stages that would run.
+# when their content changes, when it also removes the stage's result. A
+# stage result depends on its NAME.sha, so make redoes a stage when the
+# content of an input changes, not its date. A stage whose inputs changed
+# and changed back is listed by make -n, and make then only rehashes it.
 
 include flow/config.mk
 
@@ -65,8 +66,8 @@ TOP_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ROUTE_ADJUSTME
 	SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT
 PART_ROUTE_SETTINGS := VT_FLAVOURS PART_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
 TOP_ROUTE_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
-PART_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS
-TOP_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS
+PART_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
+TOP_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
 PART_RESIZE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER PART_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS
 TOP_RESIZE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS \
 	TOP_MAX_DISPLACEMENT

@@ -69,11 +69,11 @@ export DETAILED_ROUTE_ITERATIONS ?= 64
 
 # ECO on the routed database
 # Threshold swaps keep ECO_GUARD_PS of the other check's slack on each
-# swapped cell and aim hold this far above zero. Hold inside the partition
-# reads 4 to 6 ps worse in flat timing than alone.
+# swapped cell and aim hold and setup this far above zero.
 export ECO_GUARD_PS ?= 20
 export PART_ECO_HOLD_TARGET_PS ?= 12
 export TOP_ECO_HOLD_TARGET_PS ?= 8
+export ECO_SETUP_TARGET_PS ?= 5
 # The resizing round repairs slew and capacitance on the extracted wires
 # with this margin, in percent.
 export ECO_SLEW_MARGIN_PCT ?= 20

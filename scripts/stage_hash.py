@@ -4,9 +4,10 @@
 make compares the stamp's date with the stage's result, so a stage runs again
 when the content of its scripts, sources or settings changes, not their dates.
 With --result, a changed hash removes the stage's results, so that a stage
-that is stopped leaves none behind, and an unchanged hash makes the stamp
-and then the existing results current in date as well, so that make -n does
-not list the stage.
+that is stopped leaves none behind. An unchanged hash leaves the stamp and
+the results alone, since make has read their dates already, and dates a
+source stamp (NAME.src) that changed and changed back as the stamp, so that
+make -n does not list the stage again.
 """
 
 import argparse
@@ -40,11 +41,11 @@ def main():
 
     stamp = pathlib.Path(args.stamp)
     if stamp.is_file() and stamp.read_text() == text:
-        results = [pathlib.Path(name) for name in args.result]
-        if results and all(result.is_file() for result in results):
-            os.utime(stamp)
-            for result in results:
-                os.utime(result)
+        stamp_time = stamp.stat().st_mtime_ns
+        for name in args.files:
+            path = pathlib.Path(name)
+            if path.suffix == ".src" and path.stat().st_mtime_ns > stamp_time:
+                os.utime(path, ns=(path.stat().st_atime_ns, stamp_time))
         return
     for name in args.result:
         pathlib.Path(name).unlink(missing_ok=True)
