@@ -123,6 +123,38 @@ proc balance_gated_branches {clock buffer} {
   }
 }
 
+# Port registers against the mean
+# The port budgets count from the registers' mean arrival, and sign-off
+# holds each port register within 5% of the period of it. A port register
+# more than LIMIT ps ahead of the mean at SS gets one buffer in front of its
+# clock pin a round, for up to three rounds (run part-8 had one rd_row
+# register 55.6 ps early).
+proc delay_early_port_registers {clock limit buffer} {
+  set registers [port_registers]
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {1e12 * [dict get $means ss]}]
+    set moved 0
+    dict for {pin corners} $pins {
+      set arrival [expr {1e12 * [dict get $corners ss]}]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {$arrival > $mean - $limit || ![dict exists $registers [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $buffer \
+        -location [list [microns $x] [microns $y]] -buffer_name portdelay_[$inst getId]_$round
+      incr moved
+    }
+    puts [format "port registers, round %d: mean %.1f ps at SS, %d registers delayed" $round $mean $moved]
+    if {!$moved} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # The clock gate that a register clock pin hangs behind, through buffers, or
 # "" for the ungated tree
 proc clock_gate_of {iterm} {

@@ -21,6 +21,8 @@ estimate_parasitics -placement
 raise_late_sram_clocks core_clk
 balance_gated_branches core_clk BUFx2_ASAP7_75t_$primary_tag
 read_constraints $::env(SDC)
+delay_early_port_registers core_clk 35 BUFx2_ASAP7_75t_$primary_tag
+read_constraints $::env(SDC)
 report_clock_tree cts_tree core_clk
 check_insertion core_clk $::env(PART_INSERTION_TARGET_PS)
 report_stage_timing cts_tree
