@@ -139,10 +139,11 @@ proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
   }
 }
 
-# Hold aims above zero by the 4 to 6 ps by which hold inside the partition
-# reads worse in flat timing
+# Both aim above zero. The sign-off extraction read the partition's setup
+# 0.9 ps worse than the flow's own (run part-8), and the slice's hold may
+# read worse flat than with the views.
 repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $guard_ps
-repair_by_swaps max ss 0 $faster min $guard_ps
+repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $guard_ps
 
 # Results
 write_report eco_swaps.txt [join $swaps \n]

@@ -126,6 +126,26 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sign-off DRC passed
      - 124,004
      - 22,757
+   * - part-8, queue change, resizing round
+     - ``egs_part``
+     - final, sign-off (FAIL: output setup -0.2 ps, port skew 55.6 ps)
+     - +0.7
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 17,184
+     - 26,572
+   * - top-5, new grid, fitted layer capacitance, early views
+     - ``egs_top``
+     - global route, detailed route running when recorded
+     - -1,145.7 at scan_out[14]
+     - -5,130.5
+     - -5.9 (FF)
+     - 0 in the first route, 13 after repair, 0 after a full reroute
+     - not run
+     - not recorded
+     - not recorded
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -140,3 +160,10 @@ Records:
 - the first full sign-off run of the top, flat timing and own checks (``signoff_top_1.rst``)
 - the top's placement runs (``top_place.rst``)
 - the mutant runs of both levels (``mutants.rst``)
+- the four-state check on the RTL after the queue change (``four_state_rtl.rst``)
+- estimated against extracted wires on the top, and the slew fixes (``slew_rc.rst``)
+- flat timing against the top's timing with views (``flat_compare.rst``)
+- stage stamps by level (``build_stamps.rst``)
+- the partition rebuilt after the queue change, and its sign-off (``part_8.rst``)
+- the top with the new grid and fitted capacitance (``top_5.rst``)
+- flat timing of run top-4 with joined parasitics, both modes (``flat_top4.rst``)
