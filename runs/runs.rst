@@ -138,12 +138,12 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 26,572
    * - top-5, new grid, fitted layer capacitance, early views
      - ``egs_top``
-     - global route, detailed route running when recorded
-     - -1,145.7 at scan_out[14]
-     - -5,130.5
-     - -5.9 (FF)
+     - threshold swaps, resizing round running when recorded
+     - -885.7 (extracted, after the swaps)
+     - -3,558.9
+     - -4.5 (FF)
      - 0 in the first route, 13 after repair, 0 after a full reroute
-     - not run
+     - 0 (router)
      - not recorded
      - not recorded
 

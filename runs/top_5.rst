@@ -14,4 +14,17 @@ The repair at global route then went wrong. Its three slew and fanout passes ins
 
 The worst paths run from the north-west copy's scan outputs to the south-edge ports. On ``scan_out[14]`` the net from ``wire14593/Y`` (85.7 fF) to ``wire14345`` adds about 800 ps of wire delay. The buffers were placed for the routes before the full reroute, and the reroute changed the routes of the repaired nets without a repair after it. Before that reroute the setup repair had ended at -539 ps on ``scan_out[10]``, also far worse than run top-4's -7.8 ps, so the larger slew margin and the higher layer capacitance together already left the scan output nets hard to repair.
 
-Not done in this run, and the next steps: repair again after a full reroute, and find why the scan output nets of the north copies need so much more buffering than in run top-4 (the layer capacitance of M6 and M7 rose by 24 and 30%, and the margin from 20 to 30%). The run was left to route so that the new grid's IR drop and the resizing round could be measured, and its figures were not available when this record was written.
+The run went on to detailed routing (0 router violations, 0 antenna nets) and the threshold swaps, timed with its own extraction:
+
+.. code-block:: text
+
+   egs_top ECO: 231 threshold swaps; setup -885.7 to -885.7 ps, hold -11.6 to -4.5 ps with extracted parasitics
+
+   Pin                                    Limit    Slew   Slack
+   wire14345/A                           320.00 1615.87 -1295.87 (VIOLATED)
+   wire14349/A                           320.00 1314.48 -994.48 (VIOLATED)
+   _29330_/A                             320.00  570.82 -250.82 (VIOLATED)
+
+The extraction confirms the global route's estimate: the scan output net into ``wire14345`` reaches 1.6 ns of slew at about 85 fF, so it runs a long way on a resistive route, and 12 pins break the slew limit before the resizing round. A trial of the same global route stage in a scratch folder with the old 20% margin (4 threads, not finished when this was written) also started setup repair at -961 ps on ``scan_out[10]`` after its slew repair, so the margin is not the cause. What is left are the fitted layer capacitance, the new top grid and the early views. Each must be tried alone at global route, starting from this run's tree database, before the top is built again.
+
+The resizing round was running when this record was written, so top-5 has no sign-off run, and the new grid's IR drop has still been measured only in the scratch analysis of the plan's Power section.
