@@ -25,6 +25,8 @@ The run went on to detailed routing (0 router violations, 0 antenna nets) and th
    wire14349/A                           320.00 1314.48 -994.48 (VIOLATED)
    _29330_/A                             320.00  570.82 -250.82 (VIOLATED)
 
-The extraction confirms the global route's estimate: the scan output net into ``wire14345`` reaches 1.6 ns of slew at about 85 fF, so it runs a long way on a resistive route, and 12 pins break the slew limit before the resizing round. A trial of the same global route stage in a scratch folder with the old 20% margin (4 threads, not finished when this was written) also started setup repair at -961 ps on ``scan_out[10]`` after its slew repair, so the margin is not the cause. What is left are the fitted layer capacitance, the new top grid and the early views. Each must be tried alone at global route, starting from this run's tree database, before the top is built again.
+The extraction confirms the global route's estimate: the scan output net into ``wire14345`` reaches 1.6 ns of slew at about 85 fF, so it runs a long way on a resistive route, and 12 pins break the slew limit before the resizing round. A trial of the same global route stage in a scratch folder with the old 20% margin (4 threads, not finished when this was written) also started setup repair at -961 ps on ``scan_out[10]`` after its slew repair, so the margin is not the cause. What is left are the fitted layer capacitance, the new top grid and the early views.
+
+The placement of that net gives a more direct lead. ``wire14593`` was legalised at (24.7, 215.7) um, at the west end of the 10 um channel between ``u_part0`` and ``u_part2``, 120 um west of the spine, and ``wire14345`` at (146.4, 92.1) um in the spine. Over a copy the top has only vertical M7, so the net runs back east along the channel on the lower layers before it turns south. The top's legalisation may move a repair buffer 160 um in x (``TOP_MAX_DISPLACEMENT``), which lets the twice larger number of buffers spill into the channels. Keeping the channels free of cells, so that repair buffers land in the spine, is the first fix to try at global route from this run's tree database.
 
 The resizing round was running when this record was written, so top-5 has no sign-off run, and the new grid's IR drop has still been measured only in the scratch analysis of the plan's Power section.
