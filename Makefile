@@ -696,7 +696,7 @@ HANDOFF_FILES := $(TOP)/6_final.gds:egs_top.gds $(PART)/6_final.gds:egs_part.gds
 	$(foreach level,egs_top egs_part,$(foreach mode,func shift,flow/sdc/$(level)_$(mode).sdc:$(level)_$(mode).sdc))
 
 handoff:
-	@missing=""; for pair in $(HANDOFF_FILES); do \
+	@missing=""; for pair in $(HANDOFF_FILES) $(TOP)/6_final.odb:; do \
 	  test -f $${pair%%:*} || missing="$$missing $${pair%%:*}"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing, run make signoff first:"; \
 	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
@@ -707,6 +707,9 @@ handoff:
 	env TOP_NETLIST=$(HANDOFF)/egs_top.v PART_NETLIST=$(HANDOFF)/egs_part.v OUT=$(HANDOFF)/egs_top_flat.v \
 	  yosys -q -c scripts/flat_netlist.tcl > $(BUILD)/handoff_flat.log 2>&1 \
 	  || { echo "handoff: flat netlist failed"; tail -5 $(BUILD)/handoff_flat.log; rm -rf $(HANDOFF); exit 1; }; \
+	env ODB=$(TOP)/6_final.odb OUT=$(HANDOFF)/egs_top.lef $(OPENROAD) scripts/write_lef.tcl > $(BUILD)/handoff_lef.log 2>&1 \
+	  && grep -q "^MACRO egs_top" $(HANDOFF)/egs_top.lef \
+	  || { echo "handoff: abstract of egs_top failed"; tail -5 $(BUILD)/handoff_lef.log; rm -rf $(HANDOFF); exit 1; }; \
 	cd $(HANDOFF) && { echo "# Raichur-EGS hand-off views and their SHA-256"; \
 	  echo "# commit $$commit, tree $$tree"; sha256sum $$(ls | grep -vx MANIFEST.txt); } > MANIFEST.txt && \
 	echo "handoff: $$(ls | wc -l) files in $(HANDOFF), commit $$commit, tree $$tree"

@@ -1,12 +1,12 @@
 Raichur-EGS integration notes
 =============================
 
-Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are given in the interface specification, and the design and its floorplan in the plan.
-
-The slice is not signed off yet. Both levels are routed to GDS, and ``make handoff`` collects the views below from the last build into ``build/handoff/`` with a manifest of their SHA-256 sums and the commit. The README names the build behind the current figures.
+Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are specified in the interface specification, and the design and its floorplan in the plan. The figures in these notes come from the sign-off runs of the partition (runs part-9 and part-10) and of the top (run top-7, built on the views of run part-9).
 
 Views
 -----
+
+``make handoff`` collects the views below from the final databases in ``build/`` into ``build/handoff/``, writing the flat netlist and the top's abstract on the way, and lists the SHA-256 of every file in ``MANIFEST.txt`` with the commit and whether the tree held changes that were not committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,9 @@ Views
    * - GDS of ``egs_top``, partitions merged in
      - chip assembly, DRC and LVS
      - ``egs_top.gds``
+   * - LEF abstract of ``egs_top``
+     - chip floorplan and routing
+     - ``egs_top.lef``, written by OpenROAD's ``write_abstract_lef`` from the final top database
    * - GDS and LEF abstract of ``egs_part``
      - reuse of the partition, checks of the merge
      - ``egs_part.gds``, ``egs_part.lef``
@@ -33,13 +36,10 @@ Views
    * - SDC of each level for the ``func`` and ``shift`` modes
      - chip timing, and the budgets below
      - ``egs_top_<mode>.sdc``, ``egs_part_<mode>.sdc``
-   * - LEF abstract of ``egs_top``
-     - chip floorplan and routing
-     - not produced yet
 
-``make handoff-timing`` checks the copies against the manifest, holds the GDS to the frozen outline (368.928 x 428.220 um) and runs flat timing on the delivered netlists, SPEF and SDC in both modes. The SDCs take their port reference from a procedure of the sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), so they read only where that command is installed. The chip's flow must give the same reference, the mean clock arrival at the slice's port registers, to read them elsewhere.
+No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of runs part-9 and top-7 it passed, with no negative slack in either mode.
 
-The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``. Their timing views are typical only and are derated by 10%, so the timing figures that pass through them are estimates.
+The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``. Their timing views are typical only and the partition's SDC derates them by 10%, so every timing figure that passes through them is an estimate. The kit has no layout for them either. The GDS holds each as an empty cell of its name, and the partition's DRC and LVS take them as their LEF pins (run part-9).
 
 Clocks and resets
 -----------------
@@ -55,7 +55,7 @@ The chip provides two clocks, asynchronous to each other, and one reset synchron
      - notes
    * - ``core_clk``
      - 1.0625 GHz (941 ps)
-     - enters at the middle of the south edge and runs as a trunk to the root at the spine centre
+     - enters on the south edge within the spine (x 177.296 um in run top-7) and runs north as a trunk to the root near the spine centre
    * - ``fab_clk``
      - 500 MHz (2 ns)
      - clocks only the AHB block at the south end
@@ -66,14 +66,68 @@ The chip provides two clocks, asynchronous to each other, and one reset synchron
      - synchronous to ``fab_clk``
      - active low, the same reset that the AHB master sees
 
-In the ``shift`` mode both clocks run at 10 ns (100 MHz). The resets may be asserted in any order and overlap. Their minimum lengths and the edges at which they act are given in the interface specification, Resets.
+In the ``shift`` mode both clocks run at 10 ns (100 MHz).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Every reset in the slice is synchronous, so a clock must run while its reset is asserted. ``core_clk`` must also run during a fabric reset, because the core half of the AHB crossing is reset on that clock, while ``fab_clk`` need not run during a core reset. Let n be the first edge at which a reset port is sampled low and k the first edge after it at which it is sampled high. The spine is then held in reset at ``core_clk`` edges n+2 to k+1, the partitions at n+5 to k+4 and the AHB slave at ``fab_clk`` edges n to k-1 (the interface specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - reset
+     - hold for at least
+     - because
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles (sampled low at edges n to n+3)
+     - the spine's pool arbiter must still be in reset at edge n+5, where the partitions' reset clears their full accumulator sets
+   * - ``fab_rst_n``
+     - 8 ``fab_clk`` cycles (16 ns), with ``core_clk`` at 941 ps
+     - the reset must reach the core half of the crossing before the slave can load a new transfer over the one that the core half may still issue
+
+``core_rst_n`` is registered on entry and passes one tree stage before it reaches the spine's flops. Each partition gets its own copy from a register beside its pins and adds its own entry register and tree stage, so its reset comes three edges after the spine's. One reset edge is enough to clear each register, because every clock gate opens while its reset is asserted. The minimum length comes from the three edges between the levels. Up to edge n+5 a lane can still hold a full set from before the reset and show it on ``pool_valid``. If the arbiter is out of reset at that edge, it grants the set, and a bag from before the reset leaves on the output stream after the reset. The spine must therefore be held up to edge n+5 (k+1 at least n+5), which takes four edges sampled low.
+
+``fab_rst_n`` resets the AHB slave directly, so slave and master leave reset at the same edge. A registered copy of it passes a two-flop synchronizer into ``core_clk`` and resets the core half of the crossing, and clears its acknowledge, 3 to 4 ``core_clk`` edges after ``fab_clk`` edge n. Until then the core half can still issue the request that it holds, with the address and data that the slave holds for it, so the slave must not load a new transfer before that. An access that the core half issued before its reset is completed by the register file from the values that it captured at issue, and its response is dropped. The 16 ns keep the slave in reset well past the 4 ``core_clk`` cycles (3.8 ns) that the core half needs. With a slower ``core_clk``, ``fab_rst_n`` must also last at least 4 ``core_clk`` cycles.
+
+During operation the resets can be asserted in any order and overlap (the interface specification, Both resets). At power-up and after a scan test, however, the flops of the AHB slave and of the core half of the crossing hold an arbitrary state, which can include a request that no master made, and the core reset does not clear them. ``core_rst_n`` must then be released no earlier than ``fab_rst_n``, so that the crossing is quiet before the core domain leaves reset. Otherwise such a request can write an ``ECCINJ`` register after the core reset has ended, and the setting stays until the next core reset.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+The table gives what the slice's neighbours see when one reset is asserted while the other port stays high, with n and k as above. Most of it is stated in the interface specification, Core reset and Fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - interface
+     - ``core_rst_n`` alone
+     - ``fab_rst_n`` alone
+   * - AHB-Lite master
+     - The port keeps answering. An access ends with ERROR after its wait states if a spine or partition flop is held in reset (edges n+2 to k+4) at any edge from its issue in the core half to the capture of its response. A read then returns 0, and a write may or may not have taken effect. Other accesses answer as usual.
+     - The master is in reset with the slave. From edge n the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and a transfer in flight gets no response. The first address phase after the reset (ending at edge k+1) is served.
+   * - AHB crossing in flight
+     - The core half runs on the fabric reset, so it finishes its handshake. Its in-reset bit turns the response into ERROR.
+     - The core half can still issue its request until the reset reaches it, 3 to 4 ``core_clk`` edges after edge n, and then drops it. An access that it has issued is completed by the register file from the values captured at issue, so a write takes effect whole or not at all, and no response reaches the master.
+   * - write stream
+     - ``wr_ready`` is low in every cycle that ends at an edge from n+2 to k+1. A write is stored whole if ``wr_ready`` is sampled high again after its handshake at edge n+1 or earlier, which means that it passed its E1 slot by edge n. A write still held then, one taken at edge n+1 included, is lost and must be sent again. The first write after the reset can be taken at edge k+2.
+     - not affected
+   * - index streams
+     - Indices sampled at edges n+2 to k+1 are ignored and not counted, and every lookup in flight is lost. The first index sampled at edge k+2 or later starts a new bag.
+     - not affected
+   * - output stream
+     - A bag that is in the output register by edge n+1 is still sent (``out_valid`` sampled high at edge n+2 at the latest). ``out_valid`` then stays low until a bag pooled after the reset is sent, and every other bag from before the reset is lost.
+     - not affected
+   * - state that survives
+     - Table contents and all ``fab_clk`` state, with the core half of the crossing. The drop, ECC and discarded-bag counters and ``ECCINJ`` are cleared, and ``ID`` and ``PARAMS`` are constants.
+     - Table contents, the pipelines, the counters and ``ECCINJ``. The slave's transfer state and the core half of the crossing are cleared.
 
 Port timing
 -----------
 
-The budgets are the specification's limits. They count from the mean clock arrival at the slice's registers, not from the clock pin, so the chip sees the slice's clock latency as the latency of an ideal register. Minimum delays are 0 on all ports, and each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
-
-The reference is the clock pin of one spine register, the one whose latency is nearest the mean latency of all the spine's registers (each taken midway between its early and late arrival). The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers. With both corners loaded, as in the flow, one register is chosen that is nearest the mean at both corners. Sign-off loads one corner per session, so it may choose a different register at each corner. Before the clock tree is built, the delays count from the ideal clock edge. Flat timing across both levels leaves the partitions' registers out of the mean in the same way, so each port path carries the same budget there as in the top's own timing. In run top-4 at FF, the mean of the registers of both levels was 22 ps earlier than that of the spine's alone, and the register chosen from it was 21 ps earlier, so the index inputs' hold read 21 ps worse than with the spine's reference.
+The budgets are the specification's limits. They count from the mean clock arrival at the slice's own registers, not from the clock port. A chip register that exchanges data with a port must therefore be clocked at that arrival, and the chip's clock tree sees each copy's clock port as a sink with that insertion delay. Minimum delays are 0 on all ports, each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output is loaded with 5 fF. Both SDCs put 30 ps of setup and 8 ps of hold uncertainty on every clock, with derates of 0.95 (early) and 1.05 (late).
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +136,7 @@ The reference is the clock pin of one spine register, the one whose latency is n
    * - ports
      - clock
      - budget
-     - outside the slice
+     - notes
    * - ``idx_valid``, ``idx_data``
      - ``core_clk``
      - input 376 ps
@@ -111,17 +165,49 @@ The reference is the clock pin of one spine register, the one whose latency is n
      - ``fab_clk``
      - input, half the period
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - both
+   * - ``scan_en``, ``scan_in[25:0]``, ``scan_out[25:0]``
+     - ``core_clk``
      - half the period each way
-     - in ``shift`` all ports get half of 10 ns
+     - in ``func`` the SDC sets ``scan_en`` to 0 and cuts the setup check from ``scan_in``
+   * - ``scan_in[26]``, ``scan_out[26]``
+     - ``fab_clk``
+     - half the period each way
+     - in ``func`` the SDC cuts the setup check from ``scan_in``
+   * - every port in ``shift``
+     - both
+     - half of 10 ns each way
+     -
 
-The index ports go straight into capture registers, and the outputs leave registers (``wr_ready`` through one AND gate), so the port paths stay short and sit at the south and north ends of the spine.
+The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run top-7 read them. For example, at SS a chip register that launches an index must be clocked 503.0 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. The thinnest port path in the sign-off of run top-7 is the index inputs' hold, +6.6 ps at FF (``idx_data[92]``), so index data must not be launched earlier than that arrival.
+
+.. list-table:: Mean clock arrival at the spine's registers, run top-7 (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - port registers from the mean at SS
+   * - ``core_clk``
+     - 503.0
+     - 376.2
+     - 305.7
+     - at most 31.1 (limit 47.05)
+   * - ``fab_clk``
+     - 76.5
+     - 54.7
+     - 42.9
+     - at most 1.2 (limit 100)
+
+The SDCs take this reference from a procedure of the sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), so they read only where that command is installed, and a chip flow that reads them elsewhere must give the same reference. It is the clock pin of the spine register whose latency, taken midway between its early and late arrival, is nearest the mean of all the spine's registers. The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers, and flat timing across both levels leaves them out in the same way, so each port path carries the same budget there. Sign-off loads one corner per session, so it may choose a different register at each corner. Before the clock tree is built, the delays count from the ideal clock edge. In run top-4 at FF a mean over the registers of both levels chose a register 21 ps earlier, and the index inputs' hold read 21 ps worse with it.
+
+The index ports go straight into capture registers, and the outputs leave registers (``wr_ready`` through one AND gate), so the port paths stay short and sit at the south and north ends of the spine. Every path between the two clocks ends in a two-flop synchronizer or in held AHB data, and the SDCs bound these paths to one core period without clock latency and drop their hold check.
 
 Partition port budgets
 ----------------------
 
-Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (``u_part0`` R0, ``u_part1`` MY, ``u_part2`` MX, ``u_part3`` R180). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
+Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
 
 The table below sets each budget beside the slack that flat timing across both levels reads through each copy's pins, and ``make budget-table RUN=NAME`` regenerates it from the build's final netlists and parasitics. Setup through ``scan_in`` is not constrained in the ``func`` mode, because the slice's SDC cuts the setup check from its ``scan_in`` ports, and scan shift is timed in the ``shift`` mode. ``csr_addr[3:2]`` are held at 0 by the spine's register file, and the ``csr_wdata`` bits that ECCINJ does not have are not read, so those bits have no timed path.
 
@@ -130,62 +216,117 @@ The table below sets each budget beside the slack that flat timing across both l
 Scan
 ----
 
-Scan is full. The slice has 27 chains of at most 1,000 flops, none of which mixes the two clocks.
+Scan is full, with 27 chains that each stay on one clock. Each partition's five chains come out on top ports of their own, and the spine has six ``core_clk`` chains and one ``fab_clk`` chain. The flop counts are those that the scan-shift check traced in run top-7 (on run part-9's partition), which delivered a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 36 14 14 12 12
 
    * - chains
-     - contents
-   * - 5b to 5b+4
-     - the five chains of ``u_partb``
-   * - 20 to 25
-     - the spine's ``core_clk`` flops
+     - ports
+     - flops in
+     - clock
+     - flops each
+     - edge
+   * - 0 to 4
+     - ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[0]`` to ``scan_out[4]``
+     - ``u_part0``
+     - ``core_clk``
+     - 832
+     - south
+   * - 5 to 9
+     - ``scan_in[5]`` to ``scan_in[9]``, ``scan_out[5]`` to ``scan_out[9]``
+     - ``u_part1``
+     - ``core_clk``
+     - 832
+     - south
+   * - 10 to 14
+     - ``scan_in[10]`` to ``scan_in[14]``, ``scan_out[10]`` to ``scan_out[14]``
+     - ``u_part2``
+     - ``core_clk``
+     - 832
+     - north
+   * - 15 to 19
+     - ``scan_in[15]`` to ``scan_in[19]``, ``scan_out[15]`` to ``scan_out[19]``
+     - ``u_part3``
+     - ``core_clk``
+     - 832
+     - north
+   * - 20 to 24
+     - ``scan_in[20]`` to ``scan_in[24]``, ``scan_out[20]`` to ``scan_out[24]``
+     - spine
+     - ``core_clk``
+     - 773
+     - south
+   * - 25
+     - ``scan_in[25]``, ``scan_out[25]``
+     - spine
+     - ``core_clk``
+     - 774
+     - south
    * - 26
-     - the spine's ``fab_clk`` flops
+     - ``scan_in[26]``, ``scan_out[26]``
+     - spine (AHB slave)
+     - ``fab_clk``
+     - 81
+     - south
 
-``scan_en`` selects the shift path and opens the clock gates. While it is 1 the SRAM enables are held low, so a shift cannot read or write a row. Until scan is inserted, ``scan_out`` is held at 0 and ``scan_in`` is not read.
+Each scan flop passes its inverted output to the next, so a chain with an odd number of flops (20 to 24 and 26) inverts its pattern. ``scan_en`` selects the shift path of every scan flop, opens every clock gate and holds the SRAM enables low, so a shift neither reads nor writes a row. It reaches those pins without a register, so in functional operation it must be held at 0, without glitches, for the whole time. Each ``scan_in`` bit drives only the first flop of its chain and may be held at any constant value in functional operation. Each ``scan_out`` follows the last flop of its chain and toggles with it, so it carries no meaning outside a shift.
+
+Capture cycles run with ``scan_en`` at 0, when the SRAM enables follow whatever the shift left in the banks' request registers, so a scan test can write rows. After a scan test both resets must be applied, in the order given under Reset lengths, and the tables loaded again.
 
 Power
 -----
 
-The slice has one supply pair, ``VDD`` and ``VSS``, joined to the chip on the M9 mesh. It assumes bumps on a 50 um pitch for each rail over the block (63 for VDD and 56 for VSS, listed in ``signoff/egs_top_bumps.toml``), each a 16 um pad on the M9 straps. The static IR drop limit is 3% per rail in all, with 1.0% inside each partition and 2.0% from the bumps to the partition pins. The sign-off runs read 1.21% (VDD) and 1.27% (VSS) at the top in run top-7, and 0.92% and 0.90% inside the partition in run part-10.
+The slice has one supply pair, ``VDD`` and ``VSS``, joined to the chip on the M9 mesh. The IR analysis assumes bumps on a 50 um pitch for each rail over the block (63 for VDD and 56 for VSS, listed in ``signoff/egs_top_bumps.toml``), each a 16 um pad on the M9 straps. The static IR drop limit is 3% per rail in all, shared out as 1.0% inside each partition and 2.0% from the bumps to the partition pins and the spine's cells (the plan, Power).
 
-The IR analysis counts 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` as if each macro read in each cycle, 28 mW per partition and 112 mW for the slice. The logic's power comes from the testbench's sustained workload and has not been measured yet.
+.. list-table:: Sign-off power and static IR drop
+   :header-rows: 1
+   :widths: 20 12 28 13 13 14
+
+   * - level
+     - run
+     - power at TT, workload
+     - drop, VDD
+     - drop, VSS
+     - limit
+   * - ``egs_part``
+     - part-9
+     - 78.3 mW (63.9 mW in the macros)
+     - 0.90%
+     - 0.90%
+     - 1.0%
+   * - ``egs_part``
+     - part-10
+     - 78.3 mW (63.9 mW in the macros)
+     - 0.92%
+     - 0.90%
+     - 1.0%
+   * - ``egs_top``
+     - top-7
+     - 329.2 mW
+     - 1.21%
+     - 1.27%
+     - 2.0%
+
+The power is that of the sign-off power check, on the testbench's sustained workload in the ``func`` mode. Its activity comes from a simulation without cell delays, so glitch power is left out. The top counts each copy with the 78.3 mW of run part-9, which leaves 16.0 mW for the spine, and the slice draws 470 mA at 0.7 V. The two levels' drops add up to at most 2.17% (VSS). Power and IR analysis add 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` to what the macros' Liberty files give, as if each macro read in every cycle (28 mW per partition, 112 mW for the slice). The macro share and the drops are therefore estimates.
 
 Floorplan
 ---------
 
-The planning figures give a block of about 361.7 x 422.4 um. The real outline follows from the first synthesis count and is frozen once the assembled slice closes.
+The outline of the slice is frozen at 368.928 x 428.220 um (157,983 um2), the die-area goal of the slice's limits. The die of run top-7 is 368.928 x 427.140 um with its lower-left corner at the origin, 1.080 um lower than the frozen outline, because each partition of run part-9 is two rows (0.540 um) lower than its own frozen outline of 143.856 x 208.440 um. The LEF abstract gives the die of the final database, so the die of a later build may differ from that of run top-7, but it stays within the frozen outline.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 28 36
+The four copies are placed R0 (``u_part0``, south-west), MY (``u_part1``, south-east), MX (``u_part2``, north-west) and R180 (``u_part3``, north-east) around a vertical spine of 80.352 um, with a channel of 9.888 um between the pairs (run top-7). The index, write and AHB ports, both clocks, both resets, ``scan_en`` and the scan ports of chains 0 to 9 and 20 to 26 are on the south edge within the spine's width. The output ports and the scan ports of chains 10 to 19 are on the north edge within the spine's width. The partitions route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
 
-   * - instance
-     - orientation
-     - place
-     - spine-facing edge
-   * - ``u_part0``
-     - R0
-     - south-west
-     - east
-   * - ``u_part1``
-     - MY
-     - south-east
-     - west
-   * - ``u_part2``
-     - MX
-     - north-west
-     - east
-   * - ``u_part3``
-     - R180
-     - north-east
-     - west
+The floorplan note (Raichur-EGS floorplan) gives the port positions, the copies' outlines and pins, the channels and margins, the macro placement, the keep-outs, the power grid, the bumps and the clock entry in tables generated from the final databases.
 
-The spine is a vertical column 80 um wide between the west and east pairs, and the pairs are separated by a channel of just under 10 um. The index, write and AHB ports, both clocks, both resets, ``scan_en`` and the scan ports of chains 0 to 9 and 20 to 26 are on the south edge within the spine's width. The output ports and the scan ports of chains 10 to 19, which belong to the north copies, are on the north edge within the spine's width. The partitions route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
+Open items
+----------
 
-All partition ports are on the spine-facing edge. From the end nearest the die centre the groups run in this order: ``core_clk`` and ``core_rst_n``, ``rd_``, ``lane_``, ``pool_``, ``req_``, ``csr_`` and ``scan_``. They take about the first 100 um of the 206 um edge, on every second M4 and M6 track. Both levels use their own tracks with the M6 offset at 12 nm, and the north copies are placed with their upper edge at 24 nm modulo 192 nm, so the pins of all four copies are on top-level tracks.
-
-Each partition holds its 12 macros in five columns of two tiers on the side away from the spine. Four columns of ``fakeram_256x128`` hold the data in two pairs (bits 127:0 and bits 255:128), and the columns of a pair face each other across a channel that holds the read mux. The fifth column holds the four ``fakeram7_256x32`` check macros. The macro table, the pin slots and the derivation of the sizes are in the plan, Floorplan.
+- The final verdicts of both levels come from one clean ``make signoff`` with ``--record``, which rebuilds both levels. Its figures replace those of runs part-9, part-10 and top-7 in these notes, and ``egs_top.lef`` enters the hand-off with it.
+- Flat timing of that build is the open item in ``signoff/pending``. On runs part-9 and top-7, flat timing met setup and hold at SS and FF in both modes, thinnest +2.0 ps setup at SS and +6.2 ps hold at FF over the whole slice.
+- The partition in the hand-off of runs part-9 and top-7 is that of run part-9, whose port registers lie up to 55.6 ps from the mean clock arrival (limit 47.05 ps). The fix passed every sign-off check but the record only in run part-10, built in a scratch folder (29.6 ps), and the swap step that the resizing round now repeats after its route has not been through a complete build.
+- The SRAM views are typical only and the macros have no layout (Views).
+- The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
+- The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
+- Sign-off DRC ran on sampled windows (319 of 1,591 in run top-7, 63 of 315 in run part-9), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.

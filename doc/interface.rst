@@ -133,7 +133,7 @@ All ``core_clk`` ports are synchronous to ``core_clk``, and all ``ahb_`` ports t
    * - ``scan_out``
      - out
      - 27
-     - scan chain outputs, held at 0 until scan is inserted
+     - scan chain outputs
 
 Index word
 ~~~~~~~~~~
@@ -188,7 +188,7 @@ A bank serves one lookup per cycle. If two or more streams address the same bank
 Accumulator sets and discarded bags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has ``ACC_SETS`` accumulator sets (the value is readable in the ``PARAMS`` register). A bag takes a free set at the accumulate edge (E0+10) of its first lookup. A set is free if it is not full, or if it is full and is being released in that cycle because the output stream has just captured it. If no set is free at the first lookup, the whole bag is discarded. Its lookups are still read and still count as drops and ECC events, but nothing is reported for it, and the lane's discarded-bag counter is incremented once.
+Each lane has ``ACC_SETS`` accumulator sets. The design has 3, and the value can be read in the ``PARAMS`` register. A bag takes a free set at the accumulate edge (E0+10) of its first lookup. A set is free if it is not full, or if it is full and is being released in that cycle because the output stream has just captured it. If no set is free at the first lookup, the whole bag is discarded. Its lookups are still read and still count as drops and ECC events, but nothing is reported for it, and the lane's discarded-bag counter is incremented once.
 
 With two or more sets, no bag is ever discarded while the bags of all four lanes have at least 4 lookups. Shorter bags on one lane can delay the other lanes' sets, so that a bag of another lane is then discarded. With one set, a lane needs up to 4 idle cycles between the end of one bag and the first lookup of the next.
 
@@ -211,7 +211,7 @@ Fixed latency
    * - E1
      - conflict resolution, bank steering and the write slot
    * - E2
-     - relay at the spine centre
+     - relay in the spine
    * - E3
      - bank request in the partition
    * - E4
@@ -238,7 +238,7 @@ The latency from index to lane input is 8 cycles for all 16 stream and bank pair
 Table writes
 ------------
 
-A write is offered with ``wr_valid`` and taken at an edge at which ``wr_valid`` and ``wr_ready`` are both sampled high (the handshake). The slice holds one write at a time. ``wr_ready`` is low from the cycle after a handshake until the write has left its holding register, and low while the core domain is in reset. ``wr_data`` is stored as given, with the ECC check bytes added by the bank.
+A write is offered with ``wr_valid`` and taken at an edge at which ``wr_valid`` and ``wr_ready`` are both sampled high (the handshake). The slice holds one write at a time. ``wr_ready`` is low from the cycle after a handshake until the write has left its holding register, and low while the spine is held in reset (see Core reset). ``wr_data`` is stored as given, with the ECC check bytes added by the bank.
 
 The held write takes a bank slot at the first edge E1 at which no winning lookup addresses its bank. Lookups always win over the write, so a write to a bank that is looked up in every cycle waits as long as that lasts. The bank sees lookups and writes in the order in which they pass E1:
 
@@ -277,7 +277,7 @@ For each lookup that is not dropped, the bank adds at most one count: to the unc
 ECC injection
 ~~~~~~~~~~~~~
 
-The bank's ``ECCINJ`` register flips chosen bits of each later write as it is stored, so that the bench can test correction. For each code word j whose bit is set in ``WORDS``, the stored bit at position ``BIT0`` is inverted, and so is the one at ``BIT1``. Equal positions invert that bit once. A position p from 0 to 63 is data bit p of the code word, 64 to 71 is check bit p-64, and 72 or more flips nothing. With ``WORDS`` at 0 injection is off. A write takes the setting that the register holds at the edge at which the write passes E3. A write that passes E3 within two cycles of an AHB write to the register may get the old or the new setting.
+The bank's ``ECCINJ`` register flips chosen bits of each later write as it is stored, so that the bench can test correction. For each code word j whose bit is set in ``WORDS``, the stored bit at position ``BIT0`` is inverted, and so is the one at ``BIT1``. Equal positions invert that bit once. A position p from 0 to 63 is data bit p of the code word, 64 to 71 is check bit p-64, and 72 or more flips nothing. With ``WORDS`` at 0 injection is off. A write takes the setting that the register holds just after the edge at which the write passes E3. A table write that passes E3 after an AHB write to ``ECCINJ[b]`` has received its OKAY response is stored with the new setting, and one that passes E3 before that transfer's address phase with the old one. Between the two the order is free.
 
 Registers
 ---------
@@ -301,29 +301,29 @@ The AHB-Lite port serves 32-bit transfers at word-aligned addresses. A register 
    * - 0x004
      - ``PARAMS``
      - RO
-     - ACC_SETS
-     - bits 2:0 ``ACC_SETS``, other bits 0
+     - 0x0000_0003
+     - bits 2:0 ``ACC_SETS`` (3), other bits 0
    * - 0x010 + 4s
      - ``DROPS[s]``
      - RO
      - 0
      - lookups of stream s dropped by a bank conflict
-   * - 0x100 + 0x40b
+   * - 0x100 + 0x40 × b
      - ``CORRECTED[b]``
      - RO
      - 0
      - lookups of bank b with a corrected code word and none uncorrectable
-   * - 0x104 + 0x40b
+   * - 0x104 + 0x40 × b
      - ``UNCORRECTABLE[b]``
      - RO
      - 0
      - lookups of bank b with an uncorrectable code word
-   * - 0x108 + 0x40b
+   * - 0x108 + 0x40 × b
      - ``DISCARDED[b]``
      - RO
      - 0
      - bags of lane b discarded for want of a free set
-   * - 0x10C + 0x40b
+   * - 0x10C + 0x40 × b
      - ``ECCINJ[b]``
      - RW
      - 0
@@ -395,21 +395,23 @@ The core reset alone clears the index, lookup, write and pooling pipelines, the 
 - an index sampled at edges n+2 to k+1 is ignored and not counted; an index sampled at k+2 is the first lookup of a new bag;
 - ``wr_ready`` is low in every cycle that ends at an edge from n+2 to k+1, so no write is taken then; a write in the holding register at edge n+2 is lost, and a write that passed E1 before edge n+2 is stored or lost, never partly stored;
 - ``out_valid`` is low from the cycle after edge n+2 until a bag pooled after the reset is sent;
-- every lookup and bag in flight is lost, and a bag whose first lookup was taken before edge n+2 is never reported.
+- every lookup and bag in flight is lost. The one exception is a bag that is in the output register at edge n+1, which is still sent at edge n+2.
 
-The core half of the AHB crossing is not reset by the core reset, so an AHB access always finishes. It answers ERROR when the core domain was in reset at any edge from n+2 to k+4 during the access. The minimum of 4 cycles covers the reset tree and the clock-gate enables, which include the reset. A shorter pulse is not allowed.
+The core half of the AHB crossing is not reset by the core reset, so an AHB access always finishes. It answers ERROR when the core domain was in reset at any edge from n+2 to k+4 during the access. The minimum of 4 cycles keeps the spine's pool arbiter in reset up to edge n+5, where the partitions' reset clears the lanes' full accumulator sets. With a shorter pulse the arbiter could grant a set filled before the reset, and its bag would leave after the reset. A shorter pulse is not allowed.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 The fabric reset alone clears the AHB port's state: the transfer in flight ends with no response, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from edge n. The AHB port uses ``fab_rst_n`` directly, so it leaves reset at the same edge k as the bus master, and a transfer whose address phase ends at edge k+1 is served. The held address, write flag and write data of the transfer are not reset, so a request that the core half has already taken is carried out intact, or not at all, and never with mixed bits. The core half of the crossing is reset by the fabric reset through a two-flop synchronizer and drops its request without a second register access. The core pipeline, the counters and the tables are not affected.
 
-The minimum of 8 ``fab_clk`` cycles (16 ns) covers the core half's synchronizer, one register access that it has already started (at most 8 ``core_clk`` cycles), and the return of its acknowledge through the ``fab_clk`` synchronizer.
+The minimum of 8 ``fab_clk`` cycles (16 ns) keeps the port in reset until the core half has taken the reset through its entry register and synchronizer (at most 4 ``core_clk`` edges after edge n) and has cleared its acknowledge. Until then the core half can still issue the request that it holds, so the held transfer must stay as it is, and the port can load a new one from edge k on. An access that the core half issued before its reset took effect is completed by the register file from the values captured at issue, and its response is dropped.
 
 Both resets
 ~~~~~~~~~~~
 
-The two resets can be asserted in any order and any overlap, each for at least its minimum length. After both have ended, the slice behaves as after power-up reset.
+During operation the two resets can be asserted in any order and any overlap, each for at least its minimum length. After both have ended, the slice behaves as after power-up reset.
+
+At power-up and after a scan test, the AHB port and the core half of the crossing hold an arbitrary state, which can include a request that no master made, and the core reset does not clear them. ``core_rst_n`` must then be released no earlier than ``fab_rst_n``. Otherwise such a request can write an ``ECCINJ`` register after the core reset has ended.
 
 Where requests meet
 -------------------
@@ -433,7 +435,7 @@ Where requests meet
    * - a new bag with no free set
      - discarded whole and counted
    * - AHB write to ``ECCINJ[b]`` and a table write to bank b
-     - the setting held when the write passes E3; within two cycles the order is free
+     - new setting once the AHB write has answered OKAY, old before its address phase, free in between
    * - AHB read of a counter and the event that it counts
      - the order is free; the value is that of some edge during the access
    * - two counted events on one counter at one edge
@@ -448,7 +450,7 @@ Where requests meet
 Scan
 ----
 
-``scan_en`` is 0 in functional operation. While it is 1, the SRAMs' enables are held low, so a shift never writes or reads a row. Every clock gate is open during a shift, so pipeline, lane and counter state is lost, and a core reset must follow a shift before functional operation. Every partition chain comes out on its own top port: chains 5b to 5b+4 are those of ``u_partb``, chains 20 to 25 the spine's ``core_clk`` chains and chain 26 its ``fab_clk`` chain. Until scan is inserted, ``scan_out`` is held at 0 and ``scan_in`` is not read.
+``scan_en`` is 0 in functional operation. While it is 1, the SRAMs' enables are held low, so a shift never writes or reads a row. Every clock gate is open during a shift, so pipeline, lane and counter state is lost. Capture cycles run with ``scan_en`` at 0, so they can write table rows. After a scan test both resets must be applied, in the order given under Both resets, and the tables written again. Every partition chain comes out on its own top port: chains 5b to 5b+4 are those of ``u_partb``, chains 20 to 25 the spine's ``core_clk`` chains and chain 26 its ``fab_clk`` chain.
 
 Partition ports
 ---------------
@@ -554,7 +556,7 @@ Partition ports
    * - ``csr_addr``
      - in
      - 4
-     - word index (0 ``CORRECTED``, 1 ``UNCORRECTABLE``, 2 ``DISCARDED``, 3 ``ECCINJ``)
+     - word index (0 ``CORRECTED``, 1 ``UNCORRECTABLE``, 2 ``DISCARDED``, 3 ``ECCINJ``), other values read 0
    * - ``csr_wdata``
      - in
      - 32
@@ -574,8 +576,8 @@ Partition ports
    * - ``scan_out``
      - out
      - 5
-     - chain outputs, 0 until insertion
+     - chain outputs
 
 The partition samples ``csr_*`` at edge c. A write takes effect at edge c+1, and a read loads ``csr_rdata`` at edge c+1, so the spine samples it at c+2. The partition's own core reset takes effect at the second edge after it samples ``core_rst_n`` low and ends at the second edge after it samples it high.
 
-The pool group is not registered at the boundary. ``pool_valid``, ``pool_data``, ``pool_bag`` and ``pool_error`` come from the set registers through the set-select mux. ``pool_filled`` leaves the register that marks a set full. ``pool_grant`` goes straight into the full flags and the set select: when it is high in a cycle, the shown set is free at the end of that cycle, and the partition may start a new bag in it at that edge. ``pool_valid`` stays high in the cycle in which ``pool_grant`` is high, showing the same set.
+The pool group is not registered at the boundary. ``pool_valid`` is the OR of the sets' full flags, and ``pool_data``, ``pool_bag`` and ``pool_error`` come from the set registers through the set-select mux. ``pool_filled`` leaves a register of its own, which is loaded at the same edge as the full flag. ``pool_grant`` goes straight into the full flags and the set select: when it is high in a cycle, the shown set is free at the end of that cycle, and the partition may start a new bag in it at that edge. ``pool_valid`` stays high in the cycle in which ``pool_grant`` is high, showing the same set.

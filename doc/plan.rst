@@ -35,61 +35,111 @@ The design has two levels. ``egs_part`` holds one bank (12 SRAM macros and their
      - R180
      - south
 
-The east copies mirror the west ones about the vertical axis, and the north pair is also mirrored about the horizontal axis. All partition ports therefore face the spine, and the pins of all four copies sit at the end nearest the die centre, where the crossbar and the pool ports meet. The requirements estimate 22,000 cells per partition and 16,000 in the spine, about 104,000 placed cells in all.
+The east copies mirror the west ones about the vertical axis, and the north pair is also mirrored about the horizontal axis. All partition ports therefore face the spine, and the pins of all four copies sit at the end nearest the die centre, where the crossbar and the pool ports meet.
+
+The requirements estimate 22,000 cells per partition and 16,000 in the spine, about 104,000 in all. Synthesis counts every cell but the macros, and the routed count leaves out the taps.
+
+.. list-table:: Cells by level
+   :header-rows: 1
+   :widths: 22 16 22 22 18
+
+   * - level
+     - estimate
+     - synthesis
+     - routed, without taps
+     - run
+   * - ``egs_part``
+     - 22,000
+     - 21,903
+     - 26,572
+     - part-9
+   * - ``egs_part``, port-register fix
+     -
+     - 21,903
+     - 26,438
+     - part-10
+   * - spine
+     - 16,000
+     - 19,277
+     - 23,656
+     - top-7
+   * - slice, four copies and the spine
+     - 104,000
+     - 106,889
+     - 129,944
+     - part-9 and top-7
+
+Without buffers and ties, sign-off of run top-7 counts 100,683 logic cells over both levels. Most of the growth after synthesis is repair. The routed partition of run part-9 holds 12,169 buffers, and the placed database that it was built from holds 6,854.
 
 Pipeline
 --------
 
-Edges are counted from E0, the edge that samples an index at the slice port. The table gives where each register sits and what logic ends at it.
+Edges are counted from E0, the edge that samples an index at the slice port. The flow places no register by hand. The table gives both the planned place of each stage and where the placer put it. Partition places are in the R0 frame of run part-9 (pins on the east edge at x = 143.856 um, centre end north) and spine places in the die of run top-7 (centre line at y = 213.42 um), both read from the final DEF files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 7 23 36 34
 
    * - edge
-     - register sits in
+     - planned place
+     - placed (runs part-9 and top-7, um)
      - logic ending at this edge
    * - E0
      - spine, south end
+     - y 7 to 166, median 57
      - none, the index ports go straight into the capture register
    * - E1
      - spine, south end
+     - y 7 to 91, median 54
      - bank compare with lowest-stream priority, steering to four bank requests, write slot
    * - E2
      - spine, about 40 um south of the centre line
+     - y 18 to 127, median 68, at least 86 um south of the centre line
      - wire only (relay)
    * - E3
      - partition, beside the ``req_`` pins
+     - logic area, y 90 to 146 (``req_`` pins at y 120 to 134)
      - wire only
    * - E4
      - the SRAM's own input register
+     - the macros
      - ECC encoding of the write data, wire to the macro pins
    * - E5
      - partition, macro channels
+     - 221 of 288 in the channel between columns 3 and 4, 59 above the macros, 8 in the logic area
      - SRAM access and the four-deep group mux
    * - E6
      - partition, beside the ``rd_`` pins
+     - x 68 to 82, above columns 3 and 4 and in their channel, at least 61 um from the ``rd_`` pins
      - SEC-DED decode and correction
    * - E7
      - spine, beside each lane's ``lane_`` pins
+     - as planned, median y 186 for lanes 0 and 1 and 240 for lanes 2 and 3
      - 4:1 data crossbar, drop forcing
    * - E8
      - partition, beside the ``lane_`` pins
+     - above the macros, y 169 to 204 (``lane_`` pins at y 178 to 193)
      - wire only
    * - E9
      - partition, lane
+     - 284 of 384 above the macros, 100 in the logic area
      - 32 products
    * - E10
      - partition, lane
+     - logic area, x 100 to 141
      - accumulate into the current set
    * - E11
      - spine, beside the north pair's pool pins
+     - y 249 to 319 (north pool pins at y 249 to 292)
      - pool mux tree and capture
    * - E12
      - spine, north edge
+     - y 256 to 337, at least 89 um south of the north edge
      - wire only, output register
 
-The latency from an index to the lane input is 8 cycles for all 16 stream and bank pairs, two under the limit of 10. It is the same for all pairs because they pass the same registers and nothing stalls. The near pair also goes through the E2 relay that the far pair needs, and a lookup that loses a bank conflict at E1 keeps its slot as a zero row instead of waiting. The two unused cycles are held back for a path that placed timing shows cannot close.
+The placer moved four stages from their planned places. E2 sits further south, next to E1. E5 and E6 gather around the channel of bits 255:128, and the output register stays near the capture register instead of the north edge. Flat timing of runs part-9 and top-7 meets setup and hold with these places (Timing budget).
+
+The latency from an index to the lane input is 8 cycles for all 16 stream and bank pairs, two under the limit of 10. It is the same for all pairs because they pass the same registers and nothing stalls. The near pair also goes through the E2 relay that the far pair needs, and a lookup that loses a bank conflict at E1 keeps its slot as a zero row instead of waiting. The two unused cycles were held back for a path that placed timing might show could not close. No path has needed them, and sign-off of run top-7 measures 8 cycles for every pair.
 
 For example, an index of stream 2 for bank 1 sampled at edge 100 is steered at 101, relayed at 102 and read in ``u_part1`` at 103 to 106. Its row is handed to lane 2 at 107 and enters ``u_part2`` at 108. If it ends its bag, the set is full at 110, can be captured at 111, and is on ``out_`` after edge 112.
 
@@ -128,7 +178,7 @@ Pooling lane
 
 The lane input register (E8) holds the row, multiplicity, end-of-bag flag, tag and error flag. At E9 the lane registers 32 products of a signed 8-bit element and the unsigned 4-bit multiplicity (12 bits signed each). At E10 it adds them into the current accumulator set, or writes them when the lookup is the first of its bag.
 
-``ACC_SETS`` sets the number of sets per lane, and 1 to 4 are accepted. The plan started from 2. The first synthesis of the partition for each value (the partition's synthesis script at the slow corner, recorded in the run record of the accumulator sets) gave these counts, and 3 comes nearest the 22,000-cell estimate, so the design has three sets.
+``ACC_SETS`` sets the number of sets per lane, and 1 to 4 are accepted. The plan started from 2. The first synthesis of the partition for each value (the partition's synthesis script at the slow corner, recorded in the run record of the accumulator sets) gave these counts, and 3 comes nearest the 22,000-cell estimate, so the design has three sets. The synthesis of run part-9, with the final RTL, gives 21,903 cells without the macros.
 
 .. list-table:: Synthesised partition cells by accumulator sets
    :header-rows: 1
@@ -175,7 +225,7 @@ The guarantee needs all four lanes to keep to bags of at least 4 lookups. Shorte
 
 With one set per lane, a set filled at F is free again at F+5, so a lane needs up to four idle cycles between bags, not one. The argument above holds for any number of sets from two up, and the design has three.
 
-The 4-to-1 output mux is a tree. Its first level sits beside each pair's pool pins, and the second level, the capture register and the arbiter sit beside the north pair's pool pins. The north sets stay north, and only the south pair's 768-bit bus crosses the centre. Each first-level mux is an AND-OR driven by the arbiter's one-hot grant of the same cycle, so the south pair's select makes a round trip from the arbiter and back within the cycle. A select registered a cycle early would avoid that, but it would need the age order one edge ahead, and the placed top meets timing without it. A second register at the north edge drives the ``out_`` ports.
+The 4-to-1 output mux is a tree. Its first level sits beside each pair's pool pins, and the second level, the capture register and the arbiter sit beside the north pair's pool pins. The north sets stay north, and only the south pair's 768-bit bus crosses the centre. Each first-level mux is an AND-OR driven by the arbiter's one-hot grant of the same cycle, so the south pair's select makes a round trip from the arbiter and back within the cycle. A select registered a cycle early would avoid that, but it would need the age order one edge ahead, and the routed top of run top-7 meets timing without it (Timing budget). A second register drives the ``out_`` ports on the north edge.
 
 Write stream
 ------------
@@ -198,11 +248,52 @@ Each reset port is synchronous to its own clock, as the chip's reset controller 
 Clocks
 ------
 
-``core_clk`` enters at the south edge of the spine and runs as a trunk to the spine centre, where the tree is rooted. From there it feeds the south-end port registers, the centre registers, the north-edge output registers and the four partition clock pins. The partitions' clock and reset pins sit at their centre end, next to the root. The tree balances the spine registers against the partitions' internal clock latency, which each partition's timing view reports. We plan with 200 ps for that latency until the first partition tree gives the real figure.
+``core_clk`` enters on the south edge within the spine and runs north as a buffered trunk to the root of the tree. The tree builder roots its tree at the middle of the sinks, and because the partitions' clock and reset pins sit at their centre ends, that middle lies near the spine centre. From the root the tree feeds the south-end port registers, the centre registers, the output registers and the four partition clock pins. It balances the spine registers against the partitions' internal latency, which it reads from their timing views. In run top-7 the port is at x = 177.296 um, the trunk has two buffers at y = 40 and 111 um, and the root buffer sits at y = 171.5 um, 42 um south of the centre line.
 
-Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths close to that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew.
+Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew.
 
-Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. ``fab_clk`` clocks only the AHB block at the south end and has its own small tree.
+Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. While the tree is built, a flop stands in for each SRAM clock pin, and afterwards the SRAM gets its own buffer on the branch that fed the stand-in. The south tier's clock pins lie far from the flops, so an SRAM whose clock still arrives after the registers' mean at SS moves one branch up, up to three times. The tree builder balances the gated branches only coarsely, so each clock gate whose registers run more than 10 ps ahead of the ungated ones gets one more buffer, and each port register more than 30 ps ahead of the mean gets one too. Routing moved one register 7 ps further than the tree stage read it, which is why that step aims at 30 ps and not at the 47 ps of sign-off. The stage stops with an error if the mean insertion at SS is over 320 ps.
+
+The plan started from 200 ps for the partition's latency, and the built tree gives about 295 ps. At the top's tree stage of run top-7, the copies' clock pins see 225 to 245 ps at SS, and with the 300.3 ps inside the copy that the partition's view gives, their registers sit at 525 to 545 ps against a spine register mean of 528.1 ps. ``fab_clk`` clocks only the AHB block at the south end through its own small tree, a root buffer and eight branch buffers in run top-7.
+
+.. list-table:: Clock trees as built, ``core_clk`` at SS unless stated (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``egs_part``, run part-9
+     - ``egs_part``, run part-10
+     - ``egs_top``, run top-7
+   * - registers
+     - 4,160
+     - 4,160
+     - 4,639
+   * - mean insertion
+     - 295.1
+     - 296.1
+     - 503.0
+   * - insertion range
+     - 239.5 to 314.2
+     - 266.4 to 319.4
+     - 467.7 to 541.8
+   * - mean insertion at FF
+     - 176.3
+     - 176.6
+     - 305.7
+   * - worst port register from the mean (limit 47.05)
+     - 55.6
+     - 29.6
+     - 31.1
+   * - worst clock pin slew at TT (limit 60)
+     - 58.0
+     - 46.4
+     - 27.0
+   * - clock gates
+     - 6
+     - 6
+     - 9
+
+The figures come from the flow's final clock report and the sign-off ``clocks`` check of each run. Run part-9 is the one miss, a single ``rd_row`` register 55.6 ps early, and the port-register step of run part-10 brings it to 29.6 ps. At the top, ``fab_clk`` reaches its 81 registers at 76.5 ps, all within 1.2 ps of their mean.
 
 Clock gates sit behind the wrapper ``egs_icg`` (the kit's ``ICGx1``). They gate the read word, the lane stages, the crossbar, the accumulator sets and, in the spine, the write-data stages and the capture register. The enables include the reset, so gated state is cleared like the rest, and ``scan_en`` drives the gates' test enable.
 
@@ -257,56 +348,66 @@ Scan is full, with chains of at most 1,000 flops that do not mix clocks. We let 
    * - total
      - 4,543
 
-.. list-table:: Scan chains
+The third accumulator set adds about 800 flops to each partition, so the partition has five chains instead of four. Each partition chain comes out on its own top port, which gives 4 x 5 + 6 + 1 = 27 chains at the top.
+
+.. list-table:: Scan chains, planned with two sets and as built
    :header-rows: 1
-   :widths: 22 16 18 14 30
+   :widths: 16 14 16 14 20 20
 
    * - level
      - clock
-     - flops
+     - flops, estimate
      - chains
-     - flops per chain
+     - flops per chain, estimate
+     - flops per chain, built
    * - ``egs_part``
      - ``core_clk``
      - 3,279
-     - 4
-     - about 820
+     - 5
+     - about 820 (four chains)
+     - 5 of 832 (4,160 flops)
    * - spine
      - ``core_clk``
      - 4,543
      - 6
      - about 760
+     - 5 of 773 and 1 of 774 (4,639 flops)
    * - spine
      - ``fab_clk``
      - about 120
      - 1
      - about 120
+     - 81
 
-Each partition chain comes out on its own top port, which gives 4 x 5 + 6 + 1 = 27 chains at the top. The third accumulator set adds about 800 flops to each partition, so the partition has five chains. The table above counts two sets, and the placed figures are in the run records.
+The built figures are those of run part-9 and run top-7, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
 
 Power
 -----
 
-The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end 2 um short of the partitions, so they stay off the M6 pins at the spine edge.
+The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end short of the partitions, so they stay off the M6 pins at the spine edge. In run top-7 they end 2.2 um from the copies, and the nearest lies 1.8 um from a partition M6 pin. The floorplan note (Power grid and bumps) tables every strap of both built grids.
 
 The requirements allow 3% static IR drop per rail. Since the drops of the two levels add, the limit is split between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 32 10 24 34
 
    * - part of the path
      - share
      - held by
+     - worst rail, as built
    * - inside the partition, pins to cells
      - 1.0%
      - the partition's limits
+     - 0.90% (run part-9), 0.92% (run part-10)
    * - bumps to partition pins and spine cells
      - 2.0%
      - the top's limits
+     - 1.27% (run top-7)
    * - total
      - 3.0%
      - the requirements, Targets
+     - 2.17% (VSS, runs top-7 and part-10)
 
 The IR analysis counts each macro as if it read in each cycle.
 
@@ -432,7 +533,7 @@ The expected drop of each part follows from the current per strap. A strap that 
      -
      - about 4 (0.6%)
 
-We measured the grid before routing is redone. The routed top-4 database with its VDD and VSS wiring replaced by this grid went through the sign-off ir check alone, with the bump file written for the new grid. This is a scratch analysis on the routed top-4 database, not a sign-off run. We also reran the check's own solver script on a copy of that database in which small loads at each copy's 1,053 M5 strap crossings per rail draw its current. This is the distributed case.
+Before the top was rebuilt, we measured the grid on run top-4. The routed top-4 database with its VDD and VSS wiring replaced by this grid went through the sign-off ir check alone, with the bump file written for the new grid. This is a scratch analysis on the routed top-4 database, not a sign-off run. We also reran the check's own solver script on a copy of that database in which small loads at each copy's 1,053 M5 strap crossings per rail draw its current. This is the distributed case.
 
 .. list-table:: Scratch analysis of the new grid on the routed top-4 database
    :header-rows: 1
@@ -460,7 +561,32 @@ We measured the grid before routing is redone. The routed top-4 database with it
      - south-east die corner, u_part1 (367.6, 2.0)
      - south-west die corner, u_part0 (1.2, 7.0)
 
-The first top built with this grid, run top-7, confirms it in its sign-off run: 8.48 mV (1.21%) on VDD at ``u_part1`` (296.9, 104.6) and 8.87 mV (1.27%) on VSS at ``u_part0`` (72.0, 104.4), against 2.0%. Split along the worst path (``make ir-split``), VDD reads M8 4.22, M7 3.47, V6 0.49 and 0.29 mV elsewhere, and VSS reads M8 7.25, V6 0.96, M7 0.25 and 0.36 mV elsewhere. M8 carries more than the estimate above, as in the scratch analysis, because the check draws each copy's current at points on its centre line between bump columns rather than along the stripes.
+The first top built with this grid, run top-7, confirms it in sign-off against the top's 2.0%. ``make ir-split`` splits the worst path of each rail.
+
+.. list-table:: Static IR drop of run top-7 in sign-off, worst path by layer (mV)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - VDD
+     - VSS
+   * - ir check, worst
+     - 8.48 mV (1.21%), ``u_part1`` (296.9, 104.6)
+     - 8.87 mV (1.27%), ``u_part0`` (72.0, 104.4)
+   * - its path, M8
+     - 4.22
+     - 7.25
+   * - its path, M7
+     - 3.47
+     - 0.25
+   * - its path, V6
+     - 0.49
+     - 0.96
+   * - its path, other parts
+     - 0.29
+     - 0.36
+
+M8 carries more than the estimate above, as in the scratch analysis, because the check draws each copy's current at points on its centre line between bump columns rather than along the stripes.
 
 In the check's model the drop still lands on the centre lines, where the M8 mesh carries each copy's current sideways from the bump columns 21 to 28 um away. In the distributed case the worst pins sit in die corners outside the bump array, 48 um (VDD) and 65 um (VSS) from the nearest bump of their rail, which the estimate above does not cover. The VDD corner path is M8 3.1 mV, M9 1.6 mV, the pin stripe 1.1 mV and M7 0.5 mV. The new grid leaves the bump count unchanged and moves every feed point onto the strap centred on its bump column.
 
@@ -471,7 +597,7 @@ In the check's model the drop still lands on the centre lines, where the M8 mesh
    * - region
      - tracks
      - power, top-4
-     - power, new
+     - power, run top-7
      - top-4 signal wires
    * - each partition copy
      - 2,247
@@ -492,58 +618,71 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The core follows from the counted area at 56% utilization, counted over cells and macros together. The kit's row height is 0.27 um and the MX copies must keep their rails, so the height is an even number of rows (a multiple of 0.54 um). The height holds the two 84 um macro tiers with about 35 um of logic rows beside them, and gives the spine edge 206 um for pins. The width is rounded up to a multiple of 0.432 um, so that the site grid and the M3 and M5 tracks come out the same in the mirrored copies. The outline adds one such step at each side and one pair of rows at the top and bottom, so that the rails of the edge rows lie wholly inside it.
+The core follows from the counted area at 56% utilization, counted over cells and macros together. The kit's row height is 0.27 um and the MX copies must keep their rails, so the height is an even number of rows (a multiple of 0.54 um). The height holds the two 84 um macro tiers with about 38 um of logic rows above them, and gives the spine edge about 206 um for pins. The width is rounded up to a multiple of 0.432 um, so that the site grid and the M3 and M5 tracks come out the same in the mirrored copies. The outline adds one such step at each side and one pair of rows at the top and bottom, so that the rails of the edge rows lie wholly inside it.
 
-The floorplan script repeats this derivation from the synthesized cell area and prints it. The table gives the figures of the first synthesis with three accumulator sets (run part-4 of the run table). The plan's estimate had been 2,860 um2 of logic and a 139.968 x 205.200 um core.
+The floorplan script repeats this derivation from the synthesized cell area and prints it. The table gives the figures of the first synthesis with three accumulator sets (run part-4 of the run table) and those of the build of run part-9, which runs part-10 and top-7 use. The plan's estimate had been 2,860 um2 of logic and a 139.968 x 205.200 um core.
 
 .. list-table:: Partition outline from the synthesized cell area
    :header-rows: 1
-   :widths: 44 34 22
+   :widths: 28 36 18 18
 
    * - figure
      - derivation
-     - value
-   * - logic cells (synthesized, 21,932 cells with the macros)
-     - the cells' own areas
+     - run part-4
+     - run part-9
+   * - logic cells, synthesized
+     - the cells' own areas (21,932 and 21,915 cells with the macros)
      - 3,276.7 um2
+     - 3,260.5 um2
    * - scan, clock tree and repair (allowance)
      - 20% of the line above
      - 655.3 um2
+     - 652.1 um2
    * - macros
      - 8 x 16.72 x 84 + 4 x 8.36 x 42
+     - 12,640.3 um2
      - 12,640.3 um2
    * - total placed area
      -
      - 16,572.3 um2
+     - 16,552.9 um2
    * - core area at 56%
-     - 16,572.3 / 0.56
+     - total / 0.56
      - 29,593.4 um2
+     - 29,558.9 um2
    * - core height
-     - 768 rows of 0.27 um, for an aspect near 1.45
-     - 207.360 um
+     - whole row pairs nearest the square root of 1.45 x the core area
+     - 207.360 um (768 rows)
+     - 206.820 um (766 rows)
    * - core width
-     - 29,593.4 / 207.36 = 142.72, rounded up to 0.432 um steps
+     - core area / height, rounded up to 0.432 um steps
+     - 142.992 um
      - 142.992 um
    * - utilization
-     - 16,572.3 / (207.36 x 142.992)
+     - total / (height x width)
      - 55.9%
+     - 56.0%
    * - aspect ratio
-     - 207.36 / 142.992
+     - height / width
+     - 1.45
      - 1.45
    * - outline
      - core and 0.432 um at each side, 0.54 um at top and bottom
      - 143.856 x 208.440 um
+     - 143.856 x 207.900 um
 
-Placed, the partition reaches 56.5% with its buffers and taps, so the 20% allowance was close.
+The outline of run part-9 is two rows lower than that of run part-4, because its synthesized area is 16 um2 smaller and the height rounds to the nearer row pair. Its cells, taps and macros take 16,694 um2 after placement, 56.4% of the core, which the floorplan check in CI holds within 2 points of 56%. Routed, they take 17,184 um2 (58.1%). The cells and taps then cover 4,405.7 um2, 35% more than the synthesized cells. The 20% allowance held up to placement but not through repair.
 
-The kit's macros need 50 ps of hold at their inputs, at all corners. We put the hold buffers on the common nets ahead of the group fan-out (about 300 nets of write data, check bytes, address and enables), inside the repair allowance.
+The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of runs part-9 and part-10 finds no hold miss.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 In the R0 partition the spine is on the east side and the centre end is the north end. The macros take the west part in five columns of two tiers. The kit's macro pins are all on the left edge, on M4, with the read data in the lower 37 um of the macro, the write data above it and the address, enables and clock at the top.
 
-Columns 1 and 2 hold data bits 127:0 and columns 3 and 4 hold bits 255:128. Each pair faces across a channel of about 12 um that holds the four-deep read mux and the E5 register. Even groups sit in the west column of a pair and odd groups in the east column, with groups 0 and 1 in the south tier and 2 and 3 in the north tier. The west column of a pair is mirrored (MY) so that its pins face the channel. The south tier is also flipped about its horizontal axis (MX), so the read pins of both tiers meet at the tier boundary and all read pins are within about 40 um of their mux. Column 5 holds the four check-byte macros, two per tier, with their pins facing east. Its mux sits east of it and its farthest read pin is about 60 um away. The ECC, the lane and the port registers sit in the east part next to the pins.
+Columns 1 and 2 hold data bits 127:0 and columns 3 and 4 hold bits 255:128. Each pair faces across a 12 um channel meant for the four-deep read mux and the E5 register. Even groups sit in the west column of a pair and odd groups in the east column, with groups 0 and 1 in the south tier and 2 and 3 in the north tier. The west column of a pair is mirrored (MY) so that its pins face the channel. The south tier is also flipped about its horizontal axis (MX), so the read pins of both tiers meet at the tier boundary and all read pins are within about 40 um of their mux. Column 5 holds the four check-byte macros, two per tier, with their pins facing east, and its mux was planned east of it, about 60 um from its farthest read pin. The ECC, the lane and the port registers sit in the east part next to the pins.
+
+The placer kept to this only in part. In run part-9 the channel between columns 3 and 4 holds 221 of the 288 E5 registers, among them 69 of bits 127:0 and 24 of the 32 check bits, while the channel between columns 1 and 2 holds no E5 register at all. The remaining E5 registers of bits 127:0 sit above the macros. The read paths still meet timing (Timing budget).
 
 .. list-table:: Macro columns in the R0 partition, from west to east
    :header-rows: 1
@@ -582,82 +721,90 @@ Columns 1 and 2 hold data bits 127:0 and columns 3 and 4 hold bits 255:128. Each
      - R180
      - MY
    * - logic
-     - ECC, lane and port registers, about 32 um wide
+     - ECC, lane and port registers, 41.5 um wide
      -
      -
 
-The exact macro coordinates are set by the floorplan script and printed in its report, and a check holds the macros to their columns, tiers and orientations.
+The exact macro coordinates are set by the floorplan script and printed in its report, and the floorplan note (Macros and read-mux channels) tables them for run part-9. A check holds the macros to their columns, tiers and orientations.
 
-The macros are obstructed on M1 to M4 only, so the write data and the E5 outputs cross them on M6. Only the read mux, the E5 registers and the macros' hold buffers belong in the channels.
+The macros are obstructed on M1 to M4 only, so the write data and the E5 outputs cross them on M6. Only the read mux and the E5 registers belong in the channels.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-Each partition has 1,671 signal ports, and all of them sit on the spine edge. They go on M4 and M6 on every second track, and the partition's M6 straps take about a fifth of the M6 slots.
+Each partition has 1,673 signal ports, and all of them sit on the spine edge, on every second track of M4 and M6. The pins lie in the 0.432 um margin east of the core, where the partition's M6 straps have already ended, and no slot is lost to a strap. The floorplan script keeps 1 um free at each corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - layer
-     - slots on 206.28 um
+     - slots on 205.9 um
      - pins per um
    * - M4, 48 nm pitch, every second track
-     - 2,148
+     - 2,145
      - 10.42
-   * - M6, 64 nm pitch, every second track, less straps
-     - 1,289
-     - 6.25
+   * - M6, 64 nm pitch, every second track
+     - 1,609
+     - 7.81
    * - both
-     - 3,437
-     - 16.67
+     - 3,754
+     - 18.23
 
-The ports take 1,671 of the 3,437 slots (49%) and about 100 um of the edge, counted from the centre end. The far half of the edge stays free.
+The ports take 1,673 of the 3,754 slots (45%). The plan counted 1,671 ports with four scan chains and lost a fifth of the M6 slots to straps, and expected about 100 um of the edge. The partition of run part-9 fills 92.7 um from the centre end, and the far half of the edge stays free.
 
 .. list-table:: Port order along the spine edge, from the centre end
    :header-rows: 1
-   :widths: 10 40 14 18 18
+   :widths: 8 28 12 14 18 20
 
    * - order
      - group
      - ports
-     - length (um)
-     - from centre end (um)
+     - length, estimate (um)
+     - from centre end, estimate (um)
+     - from centre end, run part-9 (um)
    * - 1
      - ``core_clk``, ``core_rst_n``
      - 2
      - 0.1
      - 0 to 0.1
+     - 1.0
    * - 2
      - ``rd_``
      - 257
      - 15.4
      - 0.1 to 15.5
+     - 1.1 to 15.1
    * - 3
      - ``lane_``
      - 278
      - 16.7
      - 15.5 to 32.2
+     - 15.2 to 30.4
    * - 4
      - ``pool_``
      - 787
      - 47.2
      - 32.2 to 79.4
+     - 30.5 to 73.6
    * - 5
      - ``req_``
      - 268
      - 16.1
      - 79.4 to 95.5
+     - 73.6 to 88.3
    * - 6
      - ``csr_``
      - 70
      - 4.2
      - 95.5 to 99.7
+     - 88.3 to 92.1
    * - 7
      - ``scan_`` (with ``scan_en``)
-     - 9
+     - 11 (9 planned)
      - 0.5
      - 99.7 to 100.3
+     - 92.2 to 92.7
 
 Tracks of the mirrored copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,7 +836,7 @@ A y-mirrored copy whose upper edge is at S puts a pin from local track y at S - 
      -
      - 24 nm modulo 192 nm
 
-The south copies keep their orientation in y, so their lower edge sits on a multiple of 192 nm (y = 0.576 um, three steps in from the die edge). The north copies' upper edge is at S = 0.576 um plus two outlines of 208.44 um plus the channel. A 10 um channel gives S = 427.456 um, which is 64 nm modulo 192 nm. We narrow the channel by 40 nm to 9.960 um, so S = 427.416 um = 2,226 x 192 nm + 24 nm. In general the channel is the widest one up to 10 um that puts S at 24 nm modulo 192 nm, and the floorplan script finds it. A script checks that the pins of all four copies lie on top-level tracks.
+The south copies keep their orientation in y, so their lower edge sits on a multiple of 192 nm (y = 0.576 um, three steps in from the die edge). The north copies' upper edge is at S = 0.576 um plus two outlines of 207.900 um plus the channel. A 10 um channel would give S = 426.376 um, which is 136 nm modulo 192 nm. The floorplan script narrows the channel by 112 nm to 9.888 um, so S = 426.264 um = 2,220 x 192 nm + 24 nm. In general the channel is the widest one up to 10 um that puts S at 24 nm modulo 192 nm, and it lies within 192 nm of the limit. These are the figures of run top-7. The floorplan check confirms the phase of all four copies, and a second check finds every pin of all four copies on a top-level track.
 
 Spine width
 ~~~~~~~~~~~
@@ -786,31 +933,53 @@ Long vertical wires use M3, M5 and M7. We take the pitches from the kit's techno
      - 35.85
      - 2,868
 
-The router factor is the platform's global-route layer adjustment of 0.25. We let the worst cut take at most 80% of the usable tracks, which leaves the rest for the spine's local wiring at that cut (crossbar muxes, repeaters and the clock). The worst cut is the crossbar band with 2,290 nets, so the spine must be at least 2,290 / (0.8 x 35.85) = 79.8 um wide. We keep 80 um. The margin is thin, and the first top-level global route will show whether the band overflows. The spine is not capped, so it can widen if it does.
+The router factor is the platform's global-route layer adjustment of 0.25. We let the worst cut take at most 80% of the usable tracks, which leaves the rest for the spine's local wiring at that cut (crossbar muxes, repeaters and the clock). The worst cut is the crossbar band with 2,290 nets, so the spine must be at least 2,290 / (0.8 x 35.85) = 79.8 um wide. The floorplan script takes 80 um and rounds the east copies' position up to the next 0.432 um step, which gives 80.352 um. The margin is thin, but the spine is not capped and could widen. It has not needed to. The first global route of run top-7 has no overflow on any layer and uses 40% of M3, 34% of M5 and 23% of M7 over the whole die, and the route after repair has none either.
 
-E2 must stay south of the crossbar band. At the centre line, the E1 to E2 bus (304) would run through the band beside the south pair's returning E2 to E3 bus, for 2,594 nets (90% of the usable tracks). The channels between the pairs carry no signal wiring, since all buses run in the spine.
+E2 must stay south of the crossbar band. At the centre line, the E1 to E2 bus (304) would run through the band beside the south pair's returning E2 to E3 bus, for 2,594 nets (90% of the usable tracks). The floorplan check takes the band as the span of the copies' ``rd_`` and ``lane_`` pins, which in run top-7 runs from y = 178.08 to 248.76 um, 35.3 um on each side of the centre line. All 304 E2 registers lie south of it, the northmost at y = 126.9 um. With E2 that far south, the E1 to E2 bus leaves the cuts north of it, and the E2 to E3 buses run the longer way instead. The output register also sits further south than assumed (Pipeline), but north of the capture register the 787-bit output bus crosses each cut either way, and the count there stays the same. The channels between the pairs carry no signal wiring, since all buses run in the spine.
 
 Die
 ~~~
 
+The die is two partitions and the spine wide and two partitions and the channel high. The outline was frozen from the floorplan of run top-2, whose partition outline of 208.440 um came from the first synthesis with three sets, and sign-off and the hand-off check hold the slice to it. The partition of run part-9 is 0.54 um lower, so the die of run top-7 is 1.08 um lower and lies inside the frozen outline.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 16 40 22 22
 
    * - figure
      - derivation
-     - value
+     - frozen (run top-2)
+     - built (run top-7)
    * - width
-     - 2 x 143.856 + 80.352 + margins
+     - 2 partitions + spine + 0.432 um at each side
+     - 368.928 um
      - 368.928 um
    * - height
-     - 2 x 208.44 + 9.960 + margins
+     - 2 partitions + channel + south and north margins
      - 428.220 um
+     - 427.140 um
+   * - partition outline
+     -
+     - 143.856 x 208.440 um
+     - 143.856 x 207.900 um
+   * - spine
+     -
+     - 80.352 um
+     - 80.352 um
+   * - channel
+     -
+     - 9.960 um
+     - 9.888 um
+   * - margins, south and north
+     -
+     - 0.576 and 0.804 um
+     - 0.576 and 0.876 um
    * - area
      -
-     - 0.158 mm2
+     - 157,982 um2
+     - 157,584 um2
 
-.. list-table:: Partition placement (lower-left corner of each copy)
+.. list-table:: Partition placement in run top-7 (lower-left corner of each copy)
    :header-rows: 1
    :widths: 22 20 58
 
@@ -825,17 +994,17 @@ Die
      - 224.640, 0.576
    * - ``u_part2``
      - MX
-     - 0.432, 218.976
+     - 0.432, 218.364
    * - ``u_part3``
      - R180
-     - 224.640, 218.976
+     - 224.640, 218.364
 
-The figures are those of the floorplan run top-2. The spine runs from x = 144.288 to 224.640 um over the full height. The index, write and AHB ports, the clocks, the resets, ``scan_en`` and the scan ports of the south copies' and the spine's chains are on the south edge within the spine's width, with ``core_clk`` at its middle so that the trunk runs straight north. The output ports and the scan ports of the north copies' chains (10 to 19) are on the north edge within the spine's width. A partition's scan pins sit halfway along its spine edge, so a north copy's ``scan_out`` pin is about 310 um from the south edge and 115 um from the north one, and on the south edge its port missed the functional mode's half-period budget by 27 ps at global route (run top-6). Partitions route M1 to M6 and the top M1 to M7, and M8 and M9 carry power only.
+The spine runs from x = 144.288 to 224.640 um over the full height. The index, write and AHB ports, the clocks, the resets, ``scan_en`` and the scan ports of the south copies' and the spine's chains are on the south edge within the spine's width. ``core_clk`` sits near the middle (x = 177.296 um, 7 um west of the spine's centre), so the trunk runs straight north. The output ports and the scan ports of the north copies' chains (10 to 19) are on the north edge within the spine's width. A partition's scan pins sit near the middle of its spine edge, so a north copy's ``scan_out`` pin is about 310 um from the south edge and 115 um from the north one. On the south edge its port missed the functional mode's half-period budget by 27 ps at global route (run top-6). Partitions route M1 to M6 and the top M1 to M7, and M8 and M9 carry power only.
 
 Timing budget
 -------------
 
-All figures are estimates at the slow corner (SS, 0.63 V, 100 C) against 941 ps, with 30 ps of setup uncertainty and the 5% derate. Figures that include the SRAM rest on its typical-only view.
+The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, with 30 ps of setup uncertainty and the 5% derate. Figures that include the SRAM rest on its typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +1059,39 @@ All figures are estimates at the slow corner (SS, 0.63 V, 100 C) against 941 ps,
      - output register and port wire, the consumer takes 470 ps
      - 441 ps budget
 
-The two paths that the requirements name as single-cycle are the SRAM read into E5 and the accumulate at E10. Both fit with room, and the E5 figure depends on the SRAM's typical-only view. The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register. The split is now 350 ps and 561 ps.
+The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register. The split is now 350 ps and 561 ps.
+
+Flat timing of runs part-9 and top-7 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
+
+.. list-table:: Worst setup slack at SS as built (ps)
+   :header-rows: 1
+   :widths: 54 16 30
+
+   * - path
+     - slack
+     - run and report
+   * - whole slice, E8 to E9 (``u_lane.mult_e8`` to ``u_lane.product_e9``)
+     - +2.0
+     - part-9 and top-7, flat timing
+   * - every stage from the index port to the lane input, for each of the 16 pairs (worst at E5 to E6 in every pair)
+     - +18.4
+     - part-9 and top-7, flat timing
+   * - E10 accumulate (``u_lane.operand_select`` to the set sums)
+     - +6.0 and +5.2
+     - part-9 and part-10, the partition's final report
+   * - pool group at the partition's pins, against its 350 ps
+     - +4.0 and +9.1
+     - part-9 and part-10, sign-off
+   * - ``pool_valid`` of ``u_part0`` to the capture register (E11)
+     - +32.4
+     - top-7, the top's final report
+   * - worst path of the top, E6 to E7 (``u_sideband`` to ``u_crossbar``)
+     - +32.1
+     - top-7, sign-off
+
+Hold at FF is thinnest at +6.2 ps over the whole slice in flat timing, +6.6 ps in the top's sign-off and +1.0 ps in the partition's sign-off of run part-10.
+
+The two paths that the requirements name as single-cycle, the SRAM read into E5 and the accumulate at E10, close with little to spare, and the E8 to E9 estimate was low. In run part-9 that path takes 836 ps from the launching clock pin to the product register. Of that, 143 ps is the buffer tree that carries one multiplicity bit to its 59 loads, and the capture clock arrives 65 ps before the launch clock. The south pair's pool path through the spine, which the placed top had put at 264 ps, takes 495 ps from the ``pool_valid`` pin of ``u_part0`` to the capture register in run top-7.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -899,39 +1100,44 @@ The partition is closed alone, so each port group gets a share of the cycle, mea
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 30 9 12 12 12 25
 
    * - group
      - direction
      - at the pin by
      - partition's share
      - spine's share
+     - flat setup / hold, worst of four placements (ps)
    * - ``req_``, ``lane_``, ``csr_`` inputs, ``core_rst_n``
      - in
      - 470 ps
      - 441 ps
      - 470 ps
+     - +139.5 / +30.1
    * - ``rd_``, ``csr_rdata``, ``pool_filled``
      - out
      - 470 ps
      - 470 ps
      - 441 ps
+     - +132.7 / +45.0
    * - ``pool_valid``, ``pool_data``, ``pool_bag``, ``pool_error``
      - out
      - 350 ps
      - 350 ps
      - 561 ps
+     - +54.4 / +39.4
    * - ``pool_grant``
      - in
      - 350 ps
      - 561 ps
      - 350 ps
+     - +91.0 / +82.9
 
-The shares of each row add up to the period less the 30 ps uncertainty. In the ``shift`` mode all ports get half the 10 ns period each way.
+The shares of each row add up to the period less the 30 ps uncertainty. In the ``shift`` mode all ports get half the 10 ns period each way. The budgets are set in the partition's SDC, and the partition's sign-off configuration holds the SDC to them.
 
-The partition budgets are set in the partition's sign-off configuration. Flat timing across both levels, with each partition's parasitics, decides.
+Flat timing across both levels decides whether the budgets hold in the slice. The last column gives the worst setup slack at SS and hold slack at FF of the paths through each group's pins in the ``func`` mode, over the four copies of run top-7 on run part-9. The thinnest are ``pool_valid`` in ``u_part0`` for setup and ``lane_row`` in ``u_part0`` for hold. The integration notes (Partition port budgets) give every group and copy.
 
-What replaces the estimates
----------------------------
+Estimates and measured figures
+------------------------------
 
-The first synthesis count replaces the logic-cell line of the partition outline, and the placed flop counts replace the scan tables. The first top-level global route replaces the spine count with its congestion per layer. Placed and then flat timing replace the stage budgets, and the first partition tree gives its clock latency in place of the 200 ps. Until then the figures marked as estimates come from counting the registers and buses of the pipeline above, from the kit's LEF and Liberty, or from the requirements.
+The estimates in this plan come from counting the registers and buses of the pipeline, from the kit's LEF and Liberty, or from the requirements, and each derivation is kept beside the figure that the build gives. The measured figures name their runs. Run part-9 is the partition of the last complete build, run part-10 the same partition rebuilt from the clock tree with the port-register fix, and run top-7 the top built on the views of run part-9. Figures on paths through the SRAMs rest on their typical-only timing views with a 10% derate and remain estimates.

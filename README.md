@@ -61,6 +61,7 @@ which builds both levels to GDS from a clean checkout, with the partition's view
 | file | contents |
 |---|---|
 | `egs_top.gds` | the slice, with the partition's layout merged in |
+| `egs_top.lef` | the slice's abstract, written by `scripts/write_lef.tcl` from the final top database |
 | `egs_part.gds`, `egs_part.lef` | the partition's layout and its abstract |
 | `egs_part_ss.lib`, `egs_part_tt.lib`, `egs_part_ff.lib` | the partition's timing model at each corner |
 | `egs_part_<corner>_early.lib` | the same with each output's early arrival, which the top reads with `read_liberty -min` for hold |
