@@ -477,6 +477,13 @@ scan-shift-fault: $(PART_NETLIST_OWN)
 	$(call expect_fail,scan-shift-fault,$(OWN)/fault/scan_shift.log,\
 	  python3 scripts/scan_shift.py $(OWN)/fault/scan_part.v --models $(SRAM_MODELS) --work $(OWN)/fault/scan_shift,\
 	  "is on 0 chains" "wrong bits at the end")
+	python3 tests/cases/damage_scan_sram.py $(PART_NETLIST_OWN) $(OWN)/fault/scan_sram_part.v $(OWN)/fault/scan_bare_part.v
+	$(call expect_fail,scan-shift-fault,$(OWN)/fault/scan_sram.log,\
+	  python3 scripts/scan_shift.py $(OWN)/fault/scan_sram_part.v --models $(SRAM_MODELS) --work $(OWN)/fault/scan_sram,\
+	  "u_check.u_macro (fakeram7_256x32) has ce_in at")
+	$(call expect_fail,scan-shift-fault,$(OWN)/fault/scan_bare.log,\
+	  python3 scripts/scan_shift.py $(OWN)/fault/scan_bare_part.v --models $(SRAM_MODELS) --work $(OWN)/fault/scan_bare,\
+	  "no instance of fakeram7_256x32")
 
 # Each scan input reaches one scan input pin through buffers alone, which
 # proves the top's cut of the scan_in setup paths at the core period

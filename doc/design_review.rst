@@ -93,7 +93,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
      - A scan shift drove the macros' enables from the E3 flops and wrote random rows.
      - minor
      - The macros' enables are held low while ``scan_en`` is 1.
-     - not covered: ``make scan-shift`` traces and checks the chains alone and does not watch the SRAM enables or contents, and every testbench and gate-level run holds ``scan_en`` at 0
+     - ``make scan-shift``, which checks every macro's ``ce_in`` at each clock edge of the shift on both final netlists, with its fault test (``make scan-shift-fault``, one enable driven from the E3 flop). The write enable carries scan data during a shift and is not watched, because the macros ignore it while ``ce_in`` is low
    * - m6
      - The crossbar handed a dropped lookup the winner's row and uncorrectable flag.
      - minor

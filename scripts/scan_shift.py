@@ -17,6 +17,11 @@ SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 MACRO_OUTPUTS = {"rd_out"}
+MACRO_CLOCK = "clk"
+# Only the chip enable is watched. The write enable carries scan data during a
+# shift, and the fakeram models ignore it while ce_in is low.
+MACRO_ENABLES = ("ce_in",)
+MODEL_HEADER = re.compile(r"\bmodule\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;", re.S)
 MARKER_BITS = 64
 QUIET_BITS = 16
 SHOWN_FAULTS = 40
@@ -318,11 +323,34 @@ def trace_level(module, library, blocks, faults):
     return Level(module, chains)
 
 
+def read_models(paths):
+    """{module: port names} of the macro models."""
+    models = {}
+    for path in paths:
+        text = pathlib.Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//.*", " ", text)
+        for name, header in MODEL_HEADER.findall(text):
+            models[name] = {re.findall(r"\w+", port)[-1] for port in header.split(",") if re.search(r"\w", port)}
+    return models
+
+
+def find_macros(module, blocks, models, path=()):
+    """(instance path, cell) of every macro at this level and inside its blocks."""
+    found = []
+    for name, (cell, _) in sorted(module.instances.items()):
+        if cell in models:
+            found.append(((*path, name), cell))
+        elif cell in blocks:
+            found.extend(find_macros(blocks[cell].module, blocks, models, (*path, name)))
+    return found
+
+
 def reference(path, output):
     return "dut." + ".".join(name + " " if name.startswith("\\") else name for name in path) + f".{output}"
 
 
-def testbench(module, chains, cycles):
+def testbench(module, chains, cycles, macros):
     lines = ["`timescale 1ns/1ps", "module scan_tb;"]
     connections = []
     clocks = [name for name in ("core_clk", "fab_clk") if name in module.ports]
@@ -347,6 +375,47 @@ def testbench(module, chains, cycles):
         "",
     ]
     lines += [f"  always #5 {name} = !{name};" for name in clocks]
+
+    # SRAM enables at every macro clock edge of the shift, one record per pin.
+    # They are read in the time step of the edge and still hold their value
+    # from before it, because the cell shells delay flop outputs by 20 ps.
+    records = len(macros) * len(MACRO_ENABLES)
+    if macros:
+        lines += [
+            "",
+            f"  integer enable_edges [0:{records - 1}];",
+            f"  integer enable_misses [0:{records - 1}];",
+            f"  integer enable_first_cycle [0:{records - 1}];",
+            f"  integer enable_first_time [0:{records - 1}];",
+            f"  reg enable_first_value [0:{records - 1}];",
+            "  integer record;",
+            "",
+            "  initial begin",
+            f"    for (record = 0; record < {records}; record = record + 1) begin",
+            "      enable_edges[record] = 0;",
+            "      enable_misses[record] = 0;",
+            "      enable_first_cycle[record] = -1;",
+            "      enable_first_time[record] = -1;",
+            "    end",
+            "  end",
+        ]
+    for number, (path, _) in enumerate(macros):
+        lines += ["", f"  always @(posedge {reference(path, MACRO_CLOCK)})", "    if (scan_en !== 1'b0) begin"]
+        for offset, pin in enumerate(MACRO_ENABLES):
+            slot = number * len(MACRO_ENABLES) + offset
+            value = reference(path, pin)
+            lines += [
+                f"      enable_edges[{slot}] = enable_edges[{slot}] + 1;",
+                f"      if ({value} !== 1'b0) begin",
+                f"        if (enable_misses[{slot}] == 0) begin",
+                f"          enable_first_cycle[{slot}] = cycle;",
+                f"          enable_first_time[{slot}] = $time;",
+                f"          enable_first_value[{slot}] = {value};",
+                "        end",
+                f"        enable_misses[{slot}] = enable_misses[{slot}] + 1;",
+                "      end",
+            ]
+        lines.append("    end")
     lines += [
         "",
         "  initial begin",
@@ -362,6 +431,12 @@ def testbench(module, chains, cycles):
     for number, chain in enumerate(chains):
         references = ", ".join(reference(path, output) for path, output, _ in chain.cells)
         lines.append(f'    $display("C {number} {"%b" * len(chain.cells)}", {references});')
+    if macros:
+        lines += [
+            f"    for (record = 0; record < {records}; record = record + 1)",
+            '      $display("M %0d %0d %0d %0d %0d %b", record, enable_edges[record], enable_misses[record],',
+            "               enable_first_cycle[record], enable_first_time[record], enable_first_value[record]);",
+        ]
     lines += ["    $finish;", "  end", "", "endmodule"]
     return "\n".join(lines) + "\n"
 
@@ -432,6 +507,18 @@ def main():
     lengths = [len(level.chains[bit].cells) for bit in order] or [0]
     print(f"{top.name}: {len(order)} chains traced, {min(lengths)} to {max(lengths)} flops")
 
+    # SRAM macros, whose enables must stay low during the shift
+    models = read_models(args.models)
+    for name, ports in sorted(models.items()):
+        missing = [pin for pin in (MACRO_CLOCK, *MACRO_ENABLES) if pin not in ports]
+        if missing:
+            faults.append(f"macro model {name} has no pin {', '.join(missing)}")
+    macros = find_macros(top, blocks, models)
+    if args.models and not macros:
+        faults.append(f"{top.name}: no instance of {', '.join(sorted(models)) or 'any macro model'} found, "
+                      f"so no SRAM enable is watched")
+    print(f"{top.name}: {len(macros)} SRAM macros watched on {', '.join(MACRO_ENABLES)}")
+
     # Each chain gets its own marker (an alternating run, then random bits)
     # followed by zeros. Few flops toggle once the marker has passed, which
     # keeps the gate-level simulation short.
@@ -445,7 +532,7 @@ def main():
     rows = ["".join(str(sent[bit][cycle]) for bit in inputs) for cycle in range(cycles)]
     (work / "pattern.txt").write_text("\n".join(rows) + "\n")
     chains = [level.chains[bit] for bit in order]
-    (work / "scan_tb.v").write_text(testbench(top, chains, cycles))
+    (work / "scan_tb.v").write_text(testbench(top, chains, cycles, macros))
     files = [cell_models.write_flavours((work / "flavours.v").resolve()), *cell_models.kit_models(work)]
     files += [str(pathlib.Path(path).resolve()) for path in [*args.models, *args.block, args.netlist]]
     try:
@@ -457,8 +544,11 @@ def main():
         output = []
     samples = [line.split()[1] for line in output if line.startswith("S ")]
     contents = {int(line.split()[1]): line.split()[2] for line in output if line.startswith("C ")}
-    if output and (len(samples) != cycles or len(contents) != len(chains)):
-        faults.append(f"the simulation gave {len(samples)} of {cycles} samples, see {work}/run.log")
+    watched = {int(line.split()[1]): line.split()[2:] for line in output if line.startswith("M ")}
+    records = len(macros) * len(MACRO_ENABLES)
+    if output and (len(samples) != cycles or len(contents) != len(chains) or len(watched) != records):
+        faults.append(f"the simulation gave {len(samples)} of {cycles} samples and {len(watched)} of "
+                      f"{records} SRAM enable records, see {work}/run.log")
         samples = []
 
     # Every flop at the end, then every output after its chain's length
@@ -486,6 +576,24 @@ def main():
             print(f"PASS  {bit} to {chain.end}: {length} flops, {'inverting' if chain.parity else 'upright'}, "
                   f"{cycles - length} bits")
 
+    # SRAM enables at every macro clock edge while scan_en is 1
+    quiet = 0
+    for number, (path, cell) in enumerate(macros if samples else []):
+        name = "/".join(part.lstrip("\\") for part in path)
+        for offset, pin in enumerate(MACRO_ENABLES):
+            edges, misses, first_cycle, first_time, value = watched[number * len(MACRO_ENABLES) + offset]
+            if int(edges) == 0:
+                faults.append(f"SRAM {name} ({cell}) saw no clock edge while scan_en was 1, so {pin} went unchecked")
+            elif int(misses):
+                faults.append(f"SRAM {name} ({cell}) has {pin} at {value}, not 0, at shift edge {first_cycle} "
+                              f"({first_time} ns) while scan_en is 1, and at {misses} of {edges} edges in all")
+            else:
+                quiet += 1
+    if samples and macros and quiet == records:
+        counts = sorted(int(record[0]) for record in watched.values())
+        print(f"PASS  {len(macros)} SRAM macros: {' and '.join(MACRO_ENABLES)} at 0 on every clock edge while "
+              f"scan_en is 1 ({counts[0]} to {counts[-1]} edges each)")
+
     seconds = time.time() - start
     for fault in faults[:SHOWN_FAULTS]:
         print(f"FAIL  {fault}")
@@ -494,7 +602,8 @@ def main():
     if faults:
         print(f"scan shift {top.name}: {len(faults)} misses ({seconds:.0f} s)")
         return 1
-    print(f"scan shift {top.name}: every chain delivers its pattern ({seconds:.0f} s)")
+    quiet_enables = " and every SRAM enable stays at 0" if macros else ""
+    print(f"scan shift {top.name}: every chain delivers its pattern{quiet_enables} ({seconds:.0f} s)")
     return 0
 
 
