@@ -63,7 +63,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
      - An AHB access already in flight when core reset starts answered OKAY with cleared data. The spine was out of reset when the request arrived, the partition's counter was cleared later in the access, and only the arrival was checked.
      - serious
      - The in-reset bit is set if the spine or any partition is in reset in any cycle from the request's arrival to the capture of its response.
-     - not covered: the testbench fails an OKAY only when a core reset spans the whole access (``+test=both_resets``), and it accepts any value that a counter held during the access, so an OKAY with cleared data after a reset that began mid-access passes
+     - ``+test=core_reset`` (minimum-length core resets starting at 18 successive core edges around reads of ``CORRECTED[2]`` and ``DROPS[1]``, with ERROR required wherever the core half of the access surely meets edges n+2 to k+4, and an OKAY accepted only with the count from before the reset or one made since its clear), ``+test=both_resets`` (core resets starting in each fabric cycle of an access, under the same rule)
    * - R11
      - With E2 at the centre line, the E1 to E2 bus (304 nets) runs through the crossbar band beside the south pair's returning E2 to E3 bus. The band then carries 2,594 vertical nets against 2,868 usable tracks in 80 um (90%).
      - serious

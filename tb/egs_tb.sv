@@ -401,18 +401,33 @@ module egs_tb;
     return result;
   endfunction
 
-  function automatic bit reset_covers(int first_edge, int last_edge);
-    foreach (core_reset_log[i]) begin
-      if (core_reset_log[i].first_edge <= first_edge && core_reset_log[i].last_edge >= last_edge) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   function automatic bit reset_touches(int first_edge, int last_edge);
     foreach (core_reset_log[i]) begin
       if (core_reset_log[i].first_edge <= last_edge && core_reset_log[i].last_edge >= first_edge) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // edge times, edge e at index e - 1
+  realtime core_edge_time [$];
+  realtime fab_edge_time [$];
+
+  // number of core edges before a time, or at and before it
+  function automatic int core_edges_by(realtime moment, bit inclusive);
+    int low;
+    int high;
+    low = 0;
+    high = core_edge_time.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (core_edge_time[middle] < moment || (inclusive && core_edge_time[middle] == moment)) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    return low;
   endfunction
 
   function automatic bit core_planned_low(int edge_number);
@@ -787,6 +802,7 @@ module egs_tb;
 
   always @(posedge core_clk) begin : core_engine
     core_edge = core_edge + 1;
+    core_edge_time.push_back($realtime);
     if (core_edge > watchdog_edges && clocks_on) begin
       fail("watchdog: the run did not finish");
       clocks_on = 1'b0;
@@ -809,6 +825,7 @@ module egs_tb;
     int          start_edge;
     bit          probe;
     int          core_first;
+    int          fab_first;
     logic [127:0] snapshot;
     int          snapshot_count;
   } ahb_item_t;
@@ -871,10 +888,66 @@ module egs_tb;
     ahb_finish(item, AHB_LOST, '0);
   endfunction
 
-  function automatic void ahb_check_read(ahb_item_t item, logic [31:0] rdata, int first_edge, int last_edge);
+  // core half of an access, as far as the fabric side can place it, and the one core reset that may meet it
+  typedef struct {
+    int issue_first;
+    int capture_first;
+    int capture_last;
+    int window;
+  } placement_t;
+
+  localparam int NO_WINDOW = -1;
+  localparam int SEVERAL_WINDOWS = -2;
+
+  function automatic placement_t ahb_place(ahb_item_t item, bit resp);
+    placement_t place;
+    int         sample_edge;
+
+    // The request rises one fabric edge after the address phase at the earliest and is issued two
+    // core edges after its first synchronizer flop takes it. The response is captured before the
+    // fabric edge 3 edges ahead of an OKAY (4 ahead of an ERROR) and after the one before that, or
+    // one fabric edge earlier still if the acknowledge synchronizer settles late.
+    sample_edge = fab_edge - (resp ? 4 : 3);
+    place.issue_first = core_edges_by(fab_edge_time[item.fab_first], 1'b0) + 3;
+    place.capture_first = core_edges_by(fab_edge_time[sample_edge - 3], 1'b0) + 1;
+    place.capture_last = core_edges_by(fab_edge_time[sample_edge - 1], 1'b1);
+    if (place.capture_first <= place.issue_first) place.capture_first = place.issue_first + 1;
+    if (place.capture_last <= place.issue_first) begin
+      fail($sformatf("response for addr 0x%h captured by core edge %0d, before its request could be issued at %0d",
+                     item.addr, place.capture_last, place.issue_first));
+      place.capture_last = place.issue_first + 1;
+    end
+
+    place.window = NO_WINDOW;
+    foreach (core_reset_log[i]) begin
+      if (place.capture_last >= core_reset_log[i].first_edge && place.issue_first <= core_reset_log[i].last_edge) begin
+        place.window = place.window == NO_WINDOW ? i : SEVERAL_WINDOWS;
+      end
+    end
+    return place;
+  endfunction
+
+  // a reset that surely meets the core half: the capture is at or after its start, the issue before its end
+  function automatic int ahb_certain_window(placement_t place);
+    foreach (core_reset_log[i]) begin
+      if (place.capture_first >= core_reset_log[i].first_edge && place.capture_last - 1 <= core_reset_log[i].last_edge) begin
+        return i;
+      end
+    end
+    return NO_WINDOW;
+  endfunction
+
+  function automatic void ahb_check_read(ahb_item_t item, logic [31:0] rdata, int first_edge, int last_edge, placement_t place);
     int id;
+    int lower;
+    int reset_first;
+    int reset_last;
+    bit old_count;
+    bit new_count;
     int unsigned low;
     int unsigned high;
+    int unsigned new_low;
+    int unsigned new_high;
     if (item.addr == 12'h000) begin
       if (rdata !== ID_VALUE) fail($sformatf("ID read 0x%h", rdata));
       return;
@@ -902,17 +975,48 @@ module egs_tb;
       return;
     end
     id = counter_of(item.addr);
-    counter_range(id, first_edge - 12, last_edge, low, high);
-    if (rdata < low || rdata > high) begin
-      fail($sformatf("counter at 0x%h read %0d, expected %0d to %0d", item.addr, rdata, low, high));
+
+    // counts from before a reset that ended ahead of the issue are gone
+    lower = first_edge - 12;
+    foreach (core_reset_log[i]) begin
+      if (core_reset_log[i].last_edge < place.issue_first && core_reset_log[i].first_edge > lower) begin
+        lower = core_reset_log[i].first_edge;
+      end
+    end
+    if (place.window < 0) begin
+      counter_range(id, lower, place.capture_last, low, high);
+      if (rdata < low || rdata > high) begin
+        fail($sformatf("counter at 0x%h read %0d, expected %0d to %0d", item.addr, rdata, low, high));
+      end
+      return;
+    end
+
+    // An OKAY that a core reset may have met: the core half lay wholly before the reset or wholly
+    // after it, so the value is an old count or one made since the clear, never one in between.
+    reset_first = core_reset_log[place.window].first_edge;
+    reset_last = core_reset_log[place.window].last_edge;
+    counter_range(id, lower, reset_first - 1, low, high);
+    counter_range(id, reset_first, place.capture_last, new_low, new_high);
+    old_count = place.capture_first < reset_first && rdata >= low && rdata <= high;
+    new_count = place.capture_last - 1 > reset_last && rdata >= new_low && rdata <= new_high;
+    if (!old_count && !new_count) begin
+      string expected;
+      expected = "ERROR";
+      if (place.capture_first < reset_first) expected = $sformatf("%0d to %0d from before it", low, high);
+      if (place.capture_last - 1 > reset_last) begin
+        expected = place.capture_first < reset_first ? {expected, " or "} : "";
+        expected = {expected, $sformatf("%0d to %0d from after it", new_low, new_high)};
+      end
+      fail($sformatf("counter at 0x%h read %0d with OKAY next to a core reset, expected %0s", item.addr, rdata, expected));
     end
   endfunction
 
   function automatic void ahb_complete(ahb_item_t item, bit resp, logic [31:0] rdata);
-    int  first_edge;
-    int  last_edge;
-    bit  may_error;
-    bit  must_error;
+    int         first_edge;
+    int         last_edge;
+    bit         touched;
+    int         certain;
+    placement_t place;
     first_edge = item.core_first;
     last_edge = core_edge;
     if (!item.sel || !item.trans[1]) begin
@@ -925,27 +1029,45 @@ module egs_tb;
       ahb_finish(item, resp ? AHB_ERROR : AHB_OKAY, rdata);
       return;
     end
-    may_error = reset_touches(first_edge - 1, last_edge + 1);
-    must_error = reset_covers(first_edge - 1, last_edge + 1);
+    place = ahb_place(item, resp);
+    if (place.window != NO_WINDOW) begin
+      note($sformatf("AHB 0x%h answers %0s near a core reset: issue from core edge %0d, capture at %0d to %0d",
+                     item.addr, resp ? "ERROR" : "OKAY", place.issue_first, place.capture_first, place.capture_last));
+    end
     if (resp) begin
-      if (!may_error) fail($sformatf("ERROR for addr 0x%h with the core domain out of reset", item.addr));
+      if (place.window == NO_WINDOW) begin
+        fail($sformatf("ERROR for addr 0x%h with the core domain out of reset from core edge %0d to %0d", item.addr,
+                       place.issue_first, place.capture_last));
+      end
       if (rdata !== 0) fail($sformatf("hrdata 0x%h with ERROR", rdata));
     end else begin
-      if (must_error) fail($sformatf("OKAY for addr 0x%h although the core domain was in reset throughout", item.addr));
+      certain = ahb_certain_window(place);
+      if (certain != NO_WINDOW) begin
+        if (core_reset_log[certain].first_edge > first_edge) begin
+          fail($sformatf("OKAY for addr 0x%h although a core reset began during the access (in reset from core edge %0d, issue from %0d, capture at %0d to %0d)",
+                         item.addr, core_reset_log[certain].first_edge, place.issue_first, place.capture_first,
+                         place.capture_last));
+        end else begin
+          fail($sformatf("OKAY for addr 0x%h although the core domain was in reset throughout", item.addr));
+        end
+      end
       if (item.write) begin
         if (rdata !== 0) fail($sformatf("hrdata 0x%h with a write", rdata));
       end else begin
-        ahb_check_read(item, rdata, first_edge, last_edge);
+        ahb_check_read(item, rdata, first_edge, last_edge, place);
       end
     end
+
+    // a write near a reset may be cleared after it lands, even when it answered OKAY
+    touched = reset_touches(first_edge - 1, last_edge + 1);
     if (item.write && ahb_is_eccinj(item.addr)) begin
       int b;
       b = int'(item.addr[7:6]);
-      if (!resp && !may_error) begin
+      if (!resp && !touched) begin
         eccinj_only(b, item.wdata & ECCINJ_MASK);
       end else begin
         eccinj_add(b, item.wdata & ECCINJ_MASK);
-        if (may_error) eccinj_add(b, '0);
+        if (touched) eccinj_add(b, '0);
       end
     end
     ahb_finish(item, resp ? AHB_ERROR : AHB_OKAY, rdata);
@@ -1049,6 +1171,7 @@ module egs_tb;
       if (addr_active) begin
         data_item = addr_item;
         data_item.core_first = core_edge;
+        data_item.fab_first = edge_number;
         data_item.snapshot_count = 0;
         if (ahb_is_eccinj(addr_item.addr)) begin
           int b;
@@ -1086,6 +1209,7 @@ module egs_tb;
 
   always @(posedge fab_clk) begin : fab_engine
     fab_edge = fab_edge + 1;
+    fab_edge_time.push_back($realtime);
     fab_step(fab_edge);
     fab_rst_n <= !fab_planned_low(fab_edge + 1);
   end
@@ -1263,6 +1387,7 @@ module egs_tb;
     item.start_edge = 0;
     item.probe = 1'b0;
     item.core_first = 0;
+    item.fab_first = 0;
     item.snapshot = '0;
     item.snapshot_count = 0;
     return item;
@@ -2412,6 +2537,65 @@ module egs_tb;
       core_reset(first_low + trial, 4);
       wait_core_reset_done();
       wait_quiet();
+    end
+    check_registers();
+
+    // counter reads met by a core reset starting at each core edge around the crossing
+    begin
+      int b;
+      int r;
+      bit taken;
+      int answers [3];
+      b = 2;
+      do begin
+        r = $urandom_range(1023);
+        taken = 1'b0;
+        foreach (pool[b][i]) begin
+          if (pool[b][i] == r) taken = 1'b1;
+        end
+      end while (taken);
+
+      // a row outside the pool with one flipped data bit, so that each lookup of it counts as corrected
+      ahb_write(12'h10C + 12'(64 * b), injection(4'b0001, 5, 127));
+      core_wait(4);
+      push_write(b, r, random_row());
+      wait_writes();
+      ahb_write(12'h10C + 12'(64 * b), 32'h0);
+
+      for (int i = 0; i < 3; i++) begin
+        answers[i] = 0;
+      end
+      for (int delay = 0; delay < 18; delay++) begin
+        for (int spine_counter = 0; spine_counter < 2; spine_counter++) begin
+          ahb_item_t item;
+          int id;
+          int status;
+          logic [31:0] value;
+
+          // three corrected lookups in bank b and one dropped lookup on stream 1
+          probe_row(1, b, pick_row(b));
+          repeat (3) begin
+            probe_row(0, b, r);
+            push_idle(0, 3);
+          end
+          align_streams();
+          wait_quiet();
+
+          item = ahb_word(1'b0, spine_counter == 1 ? 12'h014 : 12'h100 + 12'(64 * b), '0);
+          item.start_edge = fab_edge + 6;
+          id = ahb_post(item);
+          while (fab_edge < item.start_edge - 4) fab_wait(1);
+          core_wait(delay);
+          core_reset(core_edge + 2, 4);
+          ahb_wait(id, status, value);
+          answers[status]++;
+          wait_core_reset_done();
+        end
+      end
+      if (answers[AHB_OKAY] == 0 || answers[AHB_ERROR] == 0 || answers[AHB_LOST] != 0) begin
+        fail($sformatf("bench: counter reads around a core reset gave %0d OKAY, %0d ERROR and %0d lost", answers[AHB_OKAY],
+                       answers[AHB_ERROR], answers[AHB_LOST]));
+      end
     end
     check_registers();
 
