@@ -102,13 +102,14 @@ report_stage_timing resize_after_route
 # Rerouting around the new buffers moved hold at FF by up to 5.7 ps (6.7 to
 # 1.0 ps in a partition build), so the swap targets are applied again. A
 # swap keeps every wire, so the new extraction stays valid.
+# Extraction reorders the wires of the database in memory, and a database
+# written after it lost router patches (1,595 minimum-area misses on M4 and
+# M5 in sign-off). So the swaps are only listed here, and flow/resize_swaps.tcl
+# makes them on the database as it was routed.
 source flow/swaps.tcl
 repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $::env(ECO_GUARD_PS)
 repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $::env(ECO_GUARD_PS)
 write_report resize_swaps.txt [join $swaps \n]
-if {[llength $swaps]} {
-  write_db $result_dir/5_resize.odb
-}
 report_stage_timing resize_after
 set misses_after [electrical_misses $report_dir/resize_electrical_after.txt]
 write_report resize_summary.txt [format \
