@@ -13,7 +13,12 @@ foreach line $lines {
     continue
   }
   lassign [split $line " "] name from to
+  # The database keeps the netlist's escapes in bus indices, which the
+  # timer's names leave out
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 93 "resize swap: no instance $name"
   }
