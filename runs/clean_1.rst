@@ -28,3 +28,15 @@ A trial of the new step on run part-10's swap-stage database, in a scratch folde
 The swap list holds the timer's names, and the database keeps the netlist's escapes in bus indices (``u_lane.product_e9\[290\]``). The step now looks the name up in both forms, and on the same database it made both swaps (``resize swaps: 2 made on the routed database``), writing a database of 134.6 MB, the size of run part-10's. The clean run of commit e9ee6b9 would have stopped at the same error, so it was stopped during the partition's route and started again from commit d59faba.
 
 Not run in clean-1: the top's sign-off, the own checks and flat timing.
+
+The trial went on through the final stage and the GDS in the same scratch folder, and ``signoff run signoff/egs_part.toml --only routing,drc,lvs,slack,electrical`` on it gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 118 s
+   PASS  electrical   13 of 13 items passed, 208 s
+   PASS  slack        36 of 36 items passed, 208 s
+   PASS  routing      6 of 6 items passed, 407 s
+   PASS  drc          3 of 3 items passed, 861 s
+
+Its final DEF lists each routed segment on its own again, as in run part-10.
