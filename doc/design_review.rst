@@ -67,7 +67,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
    * - R11
      - With E2 at the centre line, the E1 to E2 bus (304 nets) runs through the crossbar band beside the south pair's returning E2 to E3 bus. The band then carries 2,594 vertical nets against 2,868 usable tracks in 80 um (90%).
      - serious
-     - E2 sits about 40 um south of the centre line, below the crossbar band. The worst cut falls to 2,290 nets (80%).
+     - E2 sits south of the centre line, below the crossbar band (planned about 40 um south, at least 86 um south as placed in run top-7). The worst cut falls to 2,290 nets (80%).
      - ``scripts/check_floorplan.tcl`` on the placed and final top (``make check-channels``, ``make check-floorplan-final``): every E2 register south of the span of the copies' ``rd_`` and ``lane_`` pins, with its fault test ``make check-review-fault``, global routes of runs top-4 and top-7 with no overflow
    * - m1
      - With one accumulator set, a lane needs up to four idle cycles between bags, not one.
@@ -117,12 +117,12 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
    * - m10
      - The E10 estimate left out the 768-bit set-select fan-out, and the pool capture path had no budget.
      - minor
-     - E10 is estimated at about 650 ps. The pool group gets 200 ps in the partition and about 700 ps in the spine.
+     - E10 is estimated at about 650 ps. The pool group gets 200 ps in the partition and about 700 ps in the spine. The budgets as built are 350 ps and 561 ps (the plan, Partition port budgets).
      - setup at SS in sign-off of the partition (run part-10, +5.2 ps), flat slack of the pool group through each copy in the port budget table of the integration notes (``make budget-table``, run top-7)
    * - m11
      - The north pair's clock pins were at the far end of the partition edge, adding about 150 ps of insertion and unshared tree to each crossing.
      - minor
-     - Clock and reset pins sit at the centre end, and the tree is rooted at the spine centre.
+     - Clock and reset pins sit at the centre end, and the tree is rooted near the spine centre (42 um south of it in run top-7).
      - ``make check-floorplan`` in CI (every partition pin on its spine edge, though not the order along it), ``make clock-report`` (run top-7: the top's port registers within 31.1 ps of the mean, bound 47 ps), ``make flat-timing`` in both modes (run top-7, no negative slack)
    * - m12
      - One IR source point per bump reads more drop than the pad gives.
@@ -143,7 +143,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
      - If the arbiter beside the north pool pins also selects the south pair's first mux level, the select travels south and the data north in the same cycle. The estimate is 200 ps in the partition, 130 ps north, 100 ps of age compare, 200 ps back south with the 785-bit fan-out, 160 ps for the mux and the way north, 55 ps for the second level and setup, about 910 ps with uncertainty and derate, which leaves about 30 ps of the 941.
      - minor
      - Each first-level mux selects with its own pair's ``pool_valid`` and age bits registered by the arbiter at the edge before.
-     - flat slack of ``pool_valid``, ``pool_data``, ``pool_bag``, ``pool_error`` and ``pool_grant`` through each of the four copies in the port budget table of the integration notes (``make budget-table``, run top-7)
+     - flat slack of ``pool_valid``, ``pool_data``, ``pool_bag``, ``pool_error`` and ``pool_grant`` through each of the four copies in the port budget table of the integration notes (``make budget-table``, run top-7). The fix was not built: each first-level mux takes the arbiter's grant of the same cycle (the plan, Pool handshake and output arbitration), and the round trip meets setup in flat timing and in the top's sign-off
    * - m16
      - A spine grid built like the partition's, with M6 strap pairs every 4.32 um, ends its straps on the partition edge and lands on about a sixth of the M6 pin slots, where pins cannot be reached or short to the strap.
      - minor

@@ -3,7 +3,7 @@ Raichur-EGS interface
 
 Raichur-EGS is one embedding gather-and-pool slice. Four index streams look up rows in four banks, and the pooling lane of each stream adds its rows, times their multiplicity, into a bag sum. The slice leaves each finished bag on one output stream. Tables are loaded through a write stream, and a 32-bit AHB-Lite port on the fabric clock gives access to the identification word, the counters and the ECC injection control.
 
-This page gives what is seen at the ports of both levels (``egs_top`` and ``egs_part``) and at the registers. A testbench can be written from it alone. Edges are rising edges of ``core_clk`` unless the text names ``fab_clk``. "Sampled at edge n" means that the slice reads the port value that is stable before edge n.
+This page gives what is seen at the ports of both levels (``egs_top`` and ``egs_part``) and at the registers. Edges are rising edges of ``core_clk`` unless the text names ``fab_clk``. "Sampled at edge n" means that the slice reads the port value that is stable before edge n.
 
 Top-level ports
 ---------------
