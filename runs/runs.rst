@@ -186,6 +186,36 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - 123,826 (with taps)
      - 23,656
+   * - clean-1, make signoff from a clean checkout (stopped)
+     - ``egs_part``
+     - sign-off FAIL (routing, DRC, LVS after the resize swaps wrote an extracted database)
+     - +5.2
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 1,070 M4 and 525 M5 minimum-area misses in sign-off
+     - not recorded
+     - 26,438
+   * - clean-2, make signoff from a clean checkout
+     - ``egs_part``
+     - SIGNOFF PASS (28 checks)
+     - +5.2
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0 (router), sampled deck passed
+     - 17,173 (with taps)
+     - 26,438
+   * - clean-2, make signoff from a clean checkout
+     - ``egs_top``
+     - SIGNOFF PASS (29 checks); own checks pass, the final floorplan check misses the partition's utilisation
+     - +15.4
+     - 0.0
+     - +8.3 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 123,870 (with taps)
+     - 24,022
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -211,3 +241,5 @@ Records:
 - the keep-outs beside the spine, a global-route trial (``top_6.rst``)
 - the top on run part-9, its sign-off and flat timing (``top_7.rst``)
 - flat timing of run top-4 with joined parasitics, both modes (``flat_top4.rst``)
+- the first clean make signoff, stopped on the partition's sign-off (``clean_1.rst``)
+- the clean make signoff with both levels signed off, own checks and flat timing (``clean_2.rst``)
