@@ -3,7 +3,7 @@ Raichur-EGS floorplan
 
 The slice is one hard block, ``egs_top``, that holds four copies of one hardened bank partition, ``egs_part``. The copies form two pairs stacked along a vertical spine, with one copy of each pair on either side of it. The spine holds the index crossbar, the data crossbar, the pooled-output mux and the control port, and every wire between a partition and the spine crosses the partition's spine-facing edge. The plan derives the sizes (the plan, Floorplan), and the interface specification gives the ports and their meaning.
 
-Every figure in the tables is read from the layout and not copied from the plan. The tables committed with this note come from the final databases of run part-9 (partition) and run top-7 (top, built on run part-9's views) and from the bump file of the top's IR analysis.
+Every figure in the tables is read from the layout and not copied from the plan. The tables committed with this note come from the final databases of run clean-2, the clean ``make signoff`` (commit d59faba), and from the bump file of the top's IR analysis.
 
 Data flow
 ---------
@@ -55,7 +55,7 @@ The west and east margins are one 0.432 um step. The south margin is the first m
 Partition pins
 --------------
 
-The pins take every second track of M4 and M6, merged by height. From the centre end they are ordered by where the spine logic that each group talks to sits, nearest first. The clock and reset pins come first, close to the root of the top's clock tree, which run top-7 placed 36 um south of the south copies' clock pins. The ``rd_`` and ``lane_`` groups follow, because they talk to the crossbar band at the centre line. The ``pool_`` groups come next, beside the first level of the output mux, and the ``req_`` groups after them, fed from the relay south of the band. The slow ``csr_`` and scan groups come last. The ports fill less than half of the edge, and the far end stays free.
+The pins take every second track of M4 and M6, merged by height. From the centre end they are ordered by where the spine logic that each group talks to sits, nearest first. The clock and reset pins come first, close to the root of the top's clock tree, which run clean-2 placed about 37 um south of the south copies' clock pins. The ``rd_`` and ``lane_`` groups follow, because they talk to the crossbar band at the centre line. The ``pool_`` groups come next, beside the first level of the output mux, and the ``req_`` groups after them, fed from the relay south of the band. The slow ``csr_`` and scan groups come last. The ports fill less than half of the edge, and the far end stays free.
 
 .. include:: floorplan_tables.rst
    :start-after: .. table pins start

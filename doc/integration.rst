@@ -1,7 +1,7 @@
 Raichur-EGS integration notes
 =============================
 
-Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are specified in the interface specification, and the design and its floorplan in the plan. The figures in these notes come from the sign-off runs of the partition (runs part-9 and part-10) and of the top (run top-7, built on the views of run part-9).
+Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are specified in the interface specification, and the design and its floorplan in the plan. The figures in these notes come from run clean-2, one ``make signoff`` from a clean checkout of commit d59faba, which signed off both levels, unless a sentence names another run.
 
 Views
 -----
@@ -37,9 +37,9 @@ Views
      - chip timing, and the budgets below
      - ``egs_top_<mode>.sdc``, ``egs_part_<mode>.sdc``
 
-No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of runs part-9 and top-7 it passed, with no negative slack in either mode.
+No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of run clean-2 it passed, with no negative slack in either mode.
 
-The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``. Their timing views are typical only and the partition's SDC derates them by 10%, so every timing figure that passes through them is an estimate. The kit has no layout for them either. The GDS holds each as an empty cell of its name, and the partition's DRC and LVS take them as their LEF pins (run part-9).
+The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``. Their timing views are typical only and the partition's SDC derates them by 10%, so every timing figure that passes through them is an estimate. The kit has no layout for them either. The GDS holds each as an empty cell of its name, and the partition's DRC and LVS take them as their LEF pins.
 
 Clocks and resets
 -----------------
@@ -55,7 +55,7 @@ The chip provides two clocks, asynchronous to each other, and one reset synchron
      - notes
    * - ``core_clk``
      - 1.0625 GHz (941 ps)
-     - enters on the south edge within the spine (x 177.296 um in run top-7) and runs north as a trunk to the root near the spine centre
+     - enters on the south edge within the spine (x 177.296 um) and runs north as a trunk to the root near the spine centre
    * - ``fab_clk``
      - 500 MHz (2 ns)
      - clocks only the AHB block at the south end
@@ -178,9 +178,9 @@ The budgets are the specification's limits. They count from the mean clock arriv
      - half of 10 ns each way
      -
 
-The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run top-7 read them. For example, at SS a chip register that launches an index must be clocked 503.0 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. The thinnest port path in the sign-off of run top-7 is the index inputs' hold, +6.6 ps at FF (``idx_data[92]``), so index data must not be launched earlier than that arrival.
+The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run clean-2 read them. For example, at SS a chip register that launches an index must be clocked 511.6 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. Index data must not be launched earlier than that arrival, because the index inputs carry the top's thinnest input hold (+19.0 ps at SS on ``idx_data[92]``).
 
-.. list-table:: Mean clock arrival at the spine's registers, run top-7 (ps)
+.. list-table:: Mean clock arrival at the spine's registers, run clean-2 (ps)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -190,15 +190,15 @@ The table below gives the mean arrival, and how far the port registers lie from 
      - FF
      - port registers from the mean at SS
    * - ``core_clk``
-     - 503.0
-     - 376.2
-     - 305.7
-     - at most 31.1 (limit 47.05)
+     - 511.6
+     - 382.6
+     - 310.9
+     - at most 16.2 (limit 47.05)
    * - ``fab_clk``
-     - 76.5
-     - 54.7
-     - 42.9
-     - at most 1.2 (limit 100)
+     - 75.1
+     - 53.8
+     - 42.4
+     - at most 1.0 (limit 100)
 
 The SDCs take this reference from a procedure of the sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), so they read only where that command is installed, and a chip flow that reads them elsewhere must give the same reference. It is the clock pin of the spine register whose latency, taken midway between its early and late arrival, is nearest the mean of all the spine's registers. The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers, and flat timing across both levels leaves them out in the same way, so each port path carries the same budget there. Sign-off loads one corner per session, so it may choose a different register at each corner. Before the clock tree is built, the delays count from the ideal clock edge. In run top-4 at FF a mean over the registers of both levels chose a register 21 ps earlier, and the index inputs' hold read 21 ps worse with it.
 
@@ -216,7 +216,7 @@ The table below sets each budget beside the slack that flat timing across both l
 Scan
 ----
 
-Scan is full, with 27 chains that each stay on one clock. Each partition's five chains come out on top ports of their own, and the spine has six ``core_clk`` chains and one ``fab_clk`` chain. The flop counts are those that the scan-shift check traced in run top-7 (on run part-9's partition), which delivered a pattern through every chain.
+Scan is full, with 27 chains that each stay on one clock. Each partition's five chains come out on top ports of their own, and the spine has six ``core_clk`` chains and one ``fab_clk`` chain. The flop counts are those that the scan-shift check traced in run clean-2, which delivered a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -291,42 +291,34 @@ The slice has one supply pair, ``VDD`` and ``VSS``, joined to the chip on the M9
      - drop, VSS
      - limit
    * - ``egs_part``
-     - part-9
-     - 78.3 mW (63.9 mW in the macros)
-     - 0.90%
-     - 0.90%
-     - 1.0%
-   * - ``egs_part``
-     - part-10
+     - clean-2
      - 78.3 mW (63.9 mW in the macros)
      - 0.92%
      - 0.90%
      - 1.0%
    * - ``egs_top``
-     - top-7
+     - clean-2
      - 329.2 mW
      - 1.21%
      - 1.27%
      - 2.0%
 
-The power is that of the sign-off power check, on the testbench's sustained workload in the ``func`` mode. Its activity comes from a simulation without cell delays, so glitch power is left out. The top counts each copy with the 78.3 mW of run part-9, which leaves 16.0 mW for the spine, and the slice draws 470 mA at 0.7 V. The two levels' drops add up to at most 2.17% (VSS). Power and IR analysis add 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` to what the macros' Liberty files give, as if each macro read in every cycle (28 mW per partition, 112 mW for the slice). The macro share and the drops are therefore estimates.
+The power is that of the sign-off power check, on the testbench's sustained workload in the ``func`` mode. Its activity comes from a simulation without cell delays, so glitch power is left out. The top counts each copy with the 78.3 mW of the partition's own run, which leaves 16.0 mW for the spine, and the slice draws 470 mA at 0.7 V. The two levels' drops add up to at most 2.17% (VSS). Power and IR analysis add 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` to what the macros' Liberty files give, as if each macro read in every cycle (28 mW per partition, 112 mW for the slice). The macro share and the drops are therefore estimates.
 
 Floorplan
 ---------
 
-The outline of the slice is frozen at 368.928 x 428.220 um (157,983 um2), the die-area goal of the slice's limits. The die of run top-7 is 368.928 x 427.140 um with its lower-left corner at the origin, 1.080 um lower than the frozen outline, because each partition of run part-9 is two rows (0.540 um) lower than its own frozen outline of 143.856 x 208.440 um. The LEF abstract gives the die of the final database, so the die of a later build may differ from that of run top-7, but it stays within the frozen outline.
+The outline of the slice is frozen at 368.928 x 428.220 um (157,983 um2), the die-area goal of the slice's limits. The die of run clean-2 is 368.928 x 427.140 um with its lower-left corner at the origin, 1.080 um lower than the frozen outline, because each partition is two rows (0.540 um) lower than its own frozen outline of 143.856 x 208.440 um. The LEF abstract gives the die of the final database, so the die of a later build may differ, but it stays within the frozen outline.
 
-The four copies are placed R0 (``u_part0``, south-west), MY (``u_part1``, south-east), MX (``u_part2``, north-west) and R180 (``u_part3``, north-east) around a vertical spine of 80.352 um, with a channel of 9.888 um between the pairs (run top-7). The index, write and AHB ports, both clocks, both resets, ``scan_en`` and the scan ports of chains 0 to 9 and 20 to 26 are on the south edge within the spine's width. The output ports and the scan ports of chains 10 to 19 are on the north edge within the spine's width. The partitions route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
+The four copies are placed R0 (``u_part0``, south-west), MY (``u_part1``, south-east), MX (``u_part2``, north-west) and R180 (``u_part3``, north-east) around a vertical spine of 80.352 um, with a channel of 9.888 um between the pairs. The index, write and AHB ports, both clocks, both resets, ``scan_en`` and the scan ports of chains 0 to 9 and 20 to 26 are on the south edge within the spine's width. The output ports and the scan ports of chains 10 to 19 are on the north edge within the spine's width. The partitions route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
 
 The floorplan note (Raichur-EGS floorplan) gives the port positions, the copies' outlines and pins, the channels and margins, the macro placement, the keep-outs, the power grid, the bumps and the clock entry in tables generated from the final databases.
 
 Open items
 ----------
 
-- The final verdicts of both levels come from one clean ``make signoff`` with ``--record``, which rebuilds both levels. Its figures replace those of runs part-9, part-10 and top-7 in these notes, and ``egs_top.lef`` enters the hand-off with it.
-- Flat timing of that build is the open item in ``signoff/pending``. On runs part-9 and top-7, flat timing met setup and hold at SS and FF in both modes, thinnest +2.0 ps setup at SS and +6.2 ps hold at FF over the whole slice.
-- The partition in the hand-off of runs part-9 and top-7 is that of run part-9, whose port registers lie up to 55.6 ps from the mean clock arrival (limit 47.05 ps). The fix passed every sign-off check but the record only in run part-10, built in a scratch folder (29.6 ps), and the swap step that the resizing round now repeats after its route has not been through a complete build.
+- The partition's final database reads 58.1% utilisation against the 56% target with its 2-point tolerance, which the final floorplan check reports as a miss (``signoff/pending``). Placed, it reads 56.4%, and the outline is sized for 56%.
 - The SRAM views are typical only and the macros have no layout (Views).
 - The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
-- Sign-off DRC ran on sampled windows (319 of 1,591 in run top-7, 63 of 315 in run part-9), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.
+- Sign-off DRC ran on sampled windows (319 of 1,591 on the top and 63 of 315 on the partition in run clean-2), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.

@@ -58,16 +58,26 @@ The requirements estimate 22,000 cells per partition and 16,000 in the spine, ab
      - 21,903
      - 26,438
      - part-10
+   * - ``egs_part``, signed off
+     -
+     - 21,903
+     - 26,438
+     - clean-2
    * - spine
      - 16,000
      - 19,277
      - 23,656
      - top-7
+   * - spine, signed off
+     -
+     - 19,277
+     - 24,022
+     - clean-2
    * - slice, four copies and the spine
      - 104,000
      - 106,889
-     - 129,944
-     - part-9 and top-7
+     - 129,774
+     - clean-2
 
 Without buffers and ties, sign-off of run top-7 counts 100,683 logic cells over both levels. Most of the growth after synthesis is repair. The routed partition of run part-9 holds 12,169 buffers, and the placed database that it was built from holds 6,854.
 
@@ -258,42 +268,50 @@ The plan started from 200 ps for the partition's latency, and the built tree giv
 
 .. list-table:: Clock trees as built, ``core_clk`` at SS unless stated (ps)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 14 20 18 18
 
    * - figure
      - ``egs_part``, run part-9
-     - ``egs_part``, run part-10
+     - ``egs_part``, runs part-10 and clean-2
      - ``egs_top``, run top-7
+     - ``egs_top``, run clean-2
    * - registers
      - 4,160
      - 4,160
+     - 4,639
      - 4,639
    * - mean insertion
      - 295.1
      - 296.1
      - 503.0
+     - 511.6
    * - insertion range
      - 239.5 to 314.2
      - 266.4 to 319.4
      - 467.7 to 541.8
+     - 478.1 to 543.9
    * - mean insertion at FF
      - 176.3
      - 176.6
      - 305.7
+     - 310.9
    * - worst port register from the mean (limit 47.05)
      - 55.6
      - 29.6
      - 31.1
+     - 16.2
    * - worst clock pin slew at TT (limit 60)
      - 58.0
      - 46.4
      - 27.0
+     - 37.4
    * - clock gates
      - 6
      - 6
      - 9
+     - 9
 
-The figures come from the flow's final clock report and the sign-off ``clocks`` check of each run. Run part-9 is the one miss, a single ``rd_row`` register 55.6 ps early, and the port-register step of run part-10 brings it to 29.6 ps. At the top, ``fab_clk`` reaches its 81 registers at 76.5 ps, all within 1.2 ps of their mean.
+The figures come from the flow's final clock report and the sign-off ``clocks`` check of each run. Run part-9 is the one miss, a single ``rd_row`` register 55.6 ps early, and the port-register step of run part-10 brings it to 29.6 ps. Run clean-2, the signed-off build, gave the partition the same tree as run part-10. At the top, ``fab_clk`` reaches its 81 registers at 76.5 ps, all within 1.2 ps of their mean.
 
 Clock gates sit behind the wrapper ``egs_icg`` (the kit's ``ICGx1``). They gate the read word, the lane stages, the crossbar, the accumulator sets and, in the spine, the write-data stages and the capture register. The enables include the reset, so gated state is cleared like the rest, and ``scan_en`` drives the gates' test enable.
 
@@ -379,7 +397,7 @@ The third accumulator set adds about 800 flops to each partition, so the partiti
      - about 120
      - 81
 
-The built figures are those of run part-9 and run top-7, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
+The built figures are those of runs part-9, top-7 and clean-2, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
 
 Power
 -----
@@ -399,15 +417,15 @@ The requirements allow 3% static IR drop per rail. Since the drops of the two le
    * - inside the partition, pins to cells
      - 1.0%
      - the partition's limits
-     - 0.90% (run part-9), 0.92% (run part-10)
+     - 0.90% (run part-9), 0.92% (runs part-10 and clean-2)
    * - bumps to partition pins and spine cells
      - 2.0%
      - the top's limits
-     - 1.27% (run top-7)
+     - 1.27% (runs top-7 and clean-2)
    * - total
      - 3.0%
      - the requirements, Targets
-     - 2.17% (VSS, runs top-7 and part-10)
+     - 2.17% (VSS, run clean-2)
 
 The IR analysis counts each macro as if it read in each cycle.
 

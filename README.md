@@ -2,45 +2,54 @@
 
 Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, built in ASAP7 for a 1.0625 GHz core clock. Four 32-bit index streams look up rows of 32 INT8 elements in four SRAM banks with SEC-DED, and the pooling lane of each stream adds its rows, times their multiplicity, into 24-bit bag sums that leave on one 768-bit output stream. The slice is four mirrored bank partitions (`egs_part`, 12 SRAM macros each) around a spine (`egs_top`) that holds the crossbars, the output arbiter, the write stream and an AHB-Lite control port on its own 500 MHz clock.
 
-![egs_top routed: four partitions around the spine, run top-7](runs/egs_top_route.png)
+![egs_top routed: four partitions around the spine, run clean-2](runs/egs_top_route.png)
 
-The slice is not signed off: `make signoff` has not yet been run from a clean checkout. Run top-7, the top built on the partition of run part-9 with the current top flow, passes every check of its sign-off run that concerns its own layout and timing: setup +32.1 ps at SS, hold +6.6 ps at FF, no slew, capacitance or fanout miss, static IR drop 1.21% on VDD and 1.27% on VSS against 2.0%, LVS, the sampled DRC and equivalence ([runs/top_7.rst](runs/top_7.rst)). Its verdict is SIGNOFF FAIL only because run part-9 missed port-register skew (55.6 ps against 47.05 ps, [runs/part_9.rst](runs/part_9.rst)) and because the figures moved from those recorded at run top-4. Run part-10, the partition rebuilt with the fix to the tree stage in a scratch folder, passes every sign-off check (port skew 29.6 ps) but the record, which a scratch run name cannot pass ([runs/part_10.rst](runs/part_10.rst)). Flat timing of runs part-9 and top-7, on the hand-off files themselves too, meets setup and hold at SS and FF in both modes for every stream and bank pair and the far pair. The one open item in `signoff/pending` is flat timing on the build of a clean `make signoff`.
+Both levels are signed off. Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check is missed: the partition's final database reads 58.1% utilisation against 56% with a 2-point tolerance, so `make signoff` still ends with `signoff: failed: check-floorplan-final`. The placed partition reads 56.4%. The miss stands in `signoff/pending`.
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | 4 lookups per cycle, 136 GB/s | 4.0 lookups per cycle, 136.0 GB/s | bench `test=workload`, signoff `bench` |
-| latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | bench `test=latency` |
-| bench on the RTL | every run passes | 12 of 12 runs pass on both levels | signoff `bench`, CI |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 with its own bench, top 27 of 30 and 20 of 20 (commit 526c910) | [runs/mutants.rst](runs/mutants.rst), CI |
-| partition cells | about 22,000 | 22,091 at synthesis (three accumulator sets), 26,572 routed without taps | [runs/acc_sets.rst](runs/acc_sets.rst), run part-9 |
-| spine cells | about 16,000 | 19,277 at synthesis, 23,656 routed without taps | run top-7 |
-| setup at SS, placed | WNS no worse than -47 ps at this stage | partition +4.7 ps, top -21.5 ps | runs part-7 and top-4 |
-| partition utilisation | 56% | 56.5% | run part-4, `make check-floorplan` |
-| partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 207.360 um core) | run part-4 |
-| channel between partitions | at most 10 um | 9.888 um on both sides | run top-7, `make check-channels` |
-| SLVT share | at most 35% of cells | partition 3.4%, spine 1.1%, both routed | runs part-9 and top-7 |
-| scan chains | at most 1,000 flops | partition 5 of 832, spine 5 of 773, 1 of 774 and 1 of 81; `make scan-shift` delivers a pattern through all 27 | runs part-9 and top-7 |
-| partition pins on track | all four placements | 1,673 pins on M4 and M6, on track in R0, MY, MX and R180 | `make check-floorplan` |
-| partition after routing | setup and hold met | setup +2.0 ps at SS, hold +7.0 ps at FF, 0 router violations, 0 antenna nets | run part-9, [runs/part_9.rst](runs/part_9.rst) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run part-7); after the RTL line change, run part-9 SIGNOFF FAIL on port skew (55.6 ps over 47.05) and run part-10 with the fix 28 checks passed, record not applicable (scratch run name) | [runs/part_9.rst](runs/part_9.rst), [runs/part_10.rst](runs/part_10.rst) |
-| coverage | 90% of lines and branches | 100% of lines and branches on both levels | signoff `coverage`, CI |
-| top after routing | setup and hold met | setup +32.1 ps at SS, hold +6.2 ps at FF, 0 router violations, 0 slew misses (worst 292 ps) | run top-7, [runs/top_7.rst](runs/top_7.rst) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them slack, electrical, clocks, IR, LVS and DRC; levels fails on the partition's port skew and record on figures moved since run top-4; power 329.2 mW | run top-7, [runs/top_7.rst](runs/top_7.rst) |
-| flat timing, both levels, extracted | no negative slack | every stream and bank pair, the far pair and the whole slice meet setup and hold at SS and FF in func and shift; thinnest whole slice setup +2.0 ps at SS and hold +6.2 ps at FF | runs part-9 and top-7, commit a44edb1, [runs/top_7.rst](runs/top_7.rst) |
-| port registers against the mean clock arrival | within 47 ps (5% of the period) | partition 29.6 ps at SS (run part-10; run part-9 55.6 ps); top 31.1 ps at SS (own clock report) | runs part-9, part-10 and top-7, `make clock-report` |
-| static IR drop of the top | 2.0% of 0.7 V per rail (3% shared with the partition's 1.0%) | 1.21% VDD, 1.27% VSS in sign-off; partition 0.90% of its 1.0% | runs top-7 and part-9, the plan (Power) |
+Every figure below comes from run clean-2 on commit d59faba ([runs/clean_2.rst](runs/clean_2.rst), sign-off reports in `build/signoff/<level>/report.json`), unless its row names another run. Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates.
 
-Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates. The placed figures use ideal clocks and no parasitics. The run table is [runs/runs.rst](runs/runs.rst), and the open items with their figures are in `signoff/pending`.
+| target | specification | measured | source |
+|---|---|---|---|
+| throughput | 4 lookups per cycle, 136 GB/s | 4.0 lookups per cycle, 136.0 GB/s | sign-off `bench`, both levels |
+| latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | sign-off `bench` and `goals` of `egs_top` |
+| bench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 mutants and 14 of 20 in control | 15 and 16 bench items pass; 100% lines and branches; partition 28 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| setup, `func`, SS | no negative slack | partition +5.2 ps, top +15.4 ps | sign-off `slack` |
+| hold, `func`, FF | no negative slack | partition +6.2 ps, top +8.3 ps | sign-off `slack` |
+| setup and hold, `shift`, SS and FF | no negative slack | setup at least +4,471.7 ps (partition) and +524.3 ps (top), hold as in `func` | sign-off `slack` |
+| slew, capacitance, fanout | no miss at any corner or mode | 0 slew and capacitance misses on either level, worst slew 291 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout | sign-off `electrical` |
+| port registers against the mean clock arrival | within 47.05 ps (5% of the period) | partition 29.6 ps, top 16.2 ps at SS | sign-off `clocks`, `make clock-report` |
+| partition port budgets | the specification's, in all four placements | every port group met in R0, MY, MX and R180 in both modes; table in the integration notes (Partition port budgets) | `make budget-table RUN=clean-2` |
+| flat timing, both levels extracted | no negative slack at SS and FF in both modes | every pair met; far pair setup +6.6 ps (SS) and hold +9.5 ps (FF); whole slice setup +5.2 ps (SS) and hold +6.2 ps (FF) in `func`, the same hold and at least +524.3 ps setup in `shift` | `make flat-timing` in run clean-2 |
+| partition cells | about 22,000 | 21,903 at synthesis, 26,438 routed without taps | sign-off `size`, final cell report |
+| spine cells | about 16,000 | 19,277 at synthesis, 24,022 routed without taps | sign-off `size`, final cell report |
+| slice cells | about 104,000 | 106,889 at synthesis, 129,774 routed without taps | four partitions and the spine |
+| partition utilisation | 56% | 56.4% placed (CI on commit d40fad9), 58.1% in the final database (miss, 2-point tolerance) | `make check-floorplan`, `make check-floorplan-final` |
+| partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 206.820 um core) | `make check-floorplan-final` |
+| slice outline | frozen at 368.928 x 428.220 um | 368.928 x 427.140 um | sign-off `placement`, `make handoff-timing` |
+| channel between partitions | at most 10 um | 9.888 um on both sides | `make check-channels` |
+| SLVT share | at most 35% of cells | partition 2.2% (floorplan check), spine 1.7% (final cell report) | final databases |
+| scan chains | at most 1,000 flops | 27 chains: 5 of 832 per partition, 5 of 773, 1 of 774 and 1 of 81 in the spine; a pattern passes through every chain | `make scan-shift` |
+| static IR drop, partition | 1.0% of 0.7 V per rail | 0.92% VDD, 0.90% VSS | sign-off `ir` of `egs_part` |
+| static IR drop, top | 2.0% per rail (3% shared with the partition) | 1.21% VDD, 1.27% VSS | sign-off `ir` of `egs_top`, `make ir-split` |
+| power at TT, sustained workload | none set | 329.2 mW, of which 313.0 mW in the partitions (78.3 mW each) | sign-off `power` (estimate) |
+| sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-2 |
+
+The run table is [runs/runs.rst](runs/runs.rst), and the open item with its figure is in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench (all runs pass, with the mutant bars met on both levels), the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, the top's static IR drop, slew and timing (run top-7), flat timing of runs part-9 and top-7 in both modes, and the own checks on those databases except the partition's clock report.
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, sign-off of both levels from one clean `make signoff`, flat timing of that build in both modes, and every own check but the one below.
 
-Open: one clean `make signoff` with `--record`, which gives each level its SIGNOFF verdict from the current flow and closes the last pending item (flat timing on that build). The fix of the partition's port-register skew and the swaps after the resizing round have passed only in scratch runs (run part-10 and its resized database).
+Open:
+
+- The partition's utilisation in its final database, 58.1% against 56% with a 2-point tolerance (`signoff/pending`). The outline is sized for 56% and placement reads 56.4%. The clock tree and the repair and hold buffers add the rest.
+- The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
+- Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
+- The bumps of the IR analysis are assumed until the chip's bump map is known.
 
 ## Using the repository
 
@@ -48,13 +57,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the floorplan check with its own test on a damaged copy, and `make bumps-check`. It takes about 20 minutes on 8 threads. `make place` builds both levels through placement (about 15 minutes). Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the floorplan check with its own test on a damaged copy, and `make bumps-check`. A clean clone of commit d40fad9 passed it in about 15 minutes with `THREADS=4`. `make place` builds both levels through placement. Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
 
 The full sign-off run is
 
     make signoff
 
-which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. The run takes hours. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
+which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
 
 `make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built. `make handoff-timing` checks the copies against their manifest, holds the slice GDS to the frozen outline (368.928 x 428.220 um) and runs flat timing on the delivered netlists, SPEF and SDC in both modes.
 
