@@ -164,3 +164,33 @@ Flat timing across both levels, with the extracted netlists of this run, met set
 The four banks of one stream give the same figures in this run, so the table joins them (the flat timing log lists all 16 pairs). The port paths count from the top's own reference register, ``u_pool_output.out_data[752]$_DFF_P_/CLK`` (mean of the top's registers 511.0 ps at SS and 310.7 ps at FF). The static IR split of the top's worst paths (``make ir-split``) reads M8 4.21 and M7 3.47 of the 8.47 mV on VDD, and M8 7.25 of the 8.81 mV on VSS.
 
 The run took 3 hours 36 minutes (11:40 to 15:16).
+
+Hand-off
+--------
+
+``make handoff`` on this build wrote 24 files, among them the slice's new LEF abstract, and ``make handoff-timing`` checked them against the manifest, held the GDS to the frozen outline and ran flat timing on the delivered netlists, SPEF and SDC with the same figures as above:
+
+.. code-block:: text
+
+   gds_outline: PASS  egs_top: drawn extent (0.000, 0.000) to (368.928, 427.140) um, 368.928 x 427.140 um,
+                157584 um2 against 368.928 x 428.220 um and 157983 um2
+   flat timing func: no negative slack
+   flat timing shift: no negative slack
+   handoff-timing-fault: the check fails on the damaged input, as it must
+
+The delivered files are byte copies of the ones that sign-off and ``make own-checks`` read in the build. The first 16 digits of their SHA-256, from the build and from the manifest:
+
+.. code-block:: text
+
+   egs_top.v              5a811acd1aafa507  5a811acd1aafa507
+   egs_part.v             6bf034d85c83436e  6bf034d85c83436e
+   egs_top_ss.spef        d44d5fe0fc536fab  d44d5fe0fc536fab
+   egs_top_ff.spef        fbdffeaea78d20be  fbdffeaea78d20be
+   egs_part_ss.spef       8a85075c356b153e  8a85075c356b153e
+   egs_part_ff.spef       3dbed7aa62f2a99a  3dbed7aa62f2a99a
+   egs_top.gds            70f3c25d2086b336  70f3c25d2086b336
+   egs_part_ss.lib        23662fd9b1119f98  23662fd9b1119f98
+   egs_part_ff_early.lib  e8150a282dc12762  e8150a282dc12762
+   egs_top_func.sdc       d62f7b101d29f70f  d62f7b101d29f70f
+
+The manifest names commit e50ab09 with a dirty tree, because the regenerated floorplan and budget tables were not yet committed when the hand-off was made. Those two documents are the only files that differed.
