@@ -51,6 +51,10 @@ Open:
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
 
+## Release 1.0
+
+Release 1.0 is the build of run clean-2 (commit d59faba, record committed as e50ab09). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (29 checks) and on `egs_top` (30 checks), with the record check holding every figure to run clean-2 ([runs/release_1_0.rst](runs/release_1_0.rst)). Open in the release: the partition's final utilisation of 58.1% against 56% with a 2-point tolerance (placed, 56.4%), which makes the floorplan check of `make signoff` fail; the typical-only SRAM views behind every figure through the macros; the sampled DRC and trace-only LVS of sign-off; and the assumed bumps of the IR analysis.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is
