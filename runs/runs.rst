@@ -243,3 +243,4 @@ Records:
 - flat timing of run top-4 with joined parasitics, both modes (``flat_top4.rst``)
 - the first clean make signoff, stopped on the partition's sign-off (``clean_1.rst``)
 - the clean make signoff with both levels signed off, own checks and flat timing (``clean_2.rst``)
+- the release runs of both levels on run clean-2's build (``release_1_0.rst``)
