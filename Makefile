@@ -58,10 +58,10 @@ PART_FLOORPLAN_SETTINGS := VT_FLAVOURS PART_UTILISATION PART_CELL_MARGIN PART_AS
 PART_GLOBAL_SETTINGS := VT_FLAVOURS PART_PLACE_DENSITY
 TOP_GLOBAL_SETTINGS := VT_FLAVOURS TOP_PLACE_DENSITY
 PART_CTS_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS SETUP_MARGIN_PS \
-	PART_HOLD_MARGIN_PS
+	PART_HOLD_MARGIN_PS PART_HOLD_DELAY_CELLS
 TOP_CTS_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER CLOCK_BUFFERS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
 PART_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER PART_ROUTE_TOP ROUTE_ADJUSTMENT PART_SLEW_MARGIN_PCT \
-	SETUP_MARGIN_PS PART_HOLD_MARGIN_PS
+	SETUP_MARGIN_PS PART_HOLD_MARGIN_PS PART_HOLD_DELAY_CELLS
 TOP_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ROUTE_ADJUSTMENT TOP_SLEW_MARGIN_PCT \
 	SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT
 PART_ROUTE_SETTINGS := VT_FLAVOURS PART_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
@@ -78,7 +78,8 @@ TOP_FINAL_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP
 # Stage environments: each level's settings under the names the scripts read
 PART_ENV := env DESIGN=egs_part RESULT_DIR=$(PART) SDC=$(PART_SDC) SCAN_CHAINS="$(PART_CHAINS)"
 PART_ROUTE_ENV := $(PART_ENV) ROUTE_TOP=$(PART_ROUTE_TOP) HOLD_MARGIN_PS=$(PART_HOLD_MARGIN_PS) \
-	SLEW_MARGIN_PCT=$(PART_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(PART_ECO_HOLD_TARGET_PS)
+	SLEW_MARGIN_PCT=$(PART_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(PART_ECO_HOLD_TARGET_PS) \
+	HOLD_DELAY_CELLS="$(PART_HOLD_DELAY_CELLS)"
 TOP_ENV := env DESIGN=egs_top RESULT_DIR=$(TOP) SDC=$(TOP_SDC) BLOCK_VIEWS=$(TOP_VIEWS) \
 	SCAN_CHAINS="$(TOP_CHAINS)" SCAN_KEEP_OFF_END="*_sync.stage_first*"
 TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
@@ -96,7 +97,7 @@ PART_SOURCES := \
 	$(call sources,$(PART)/shift.src,flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/place.src,flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl $(BACKEND_TCL) $(PART_SDC) \
+	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl flow/scan_leaf.tcl flow/scan.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_CTS_SETTINGS))) \
 	$(call sources,$(PART)/groute.src,flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_GROUTE_SETTINGS))) \
 	$(call sources,$(PART)/route.src,flow/route.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_ROUTE_SETTINGS))) \
@@ -384,7 +385,7 @@ CI := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-model ci-early ci-bumps check-floorplan check-floorplan-fault
 
-ci: ci-model ci-bench ci-flow check-floorplan check-floorplan-fault ci-early ci-bumps
+ci: ci-model ci-bench counter-test ci-flow check-floorplan check-floorplan-fault ci-early ci-bumps
 	@echo "ci: all checks passed"
 
 # Lock, bench, coverage and mutants on both levels
@@ -396,6 +397,36 @@ ci-bench:
 # partition's views so that CI routes nothing
 ci-bumps:
 	$(MAKE) --no-print-directory bumps-check TOP_VIEWS=$(PART)/views_placed
+
+# The saturating counter on its own (tests/counter/egs_sat_counter_test.cpp):
+# preset below every carry and below saturation, on the RTL and on two
+# faulty copies, the saturation constant with bit 27 inverted and the
+# increment with bit 26 stuck at 0, which must both fail. counter-full counts
+# the RTL through all 2^32 values (a few minutes), and the second copy, which
+# must fail at 2^26.
+COUNTER := $(BUILD)/counter
+COUNTER_FAULT_sat27 := s/32'hFFFF_FFFF/32'hF7FF_FFFF/
+COUNTER_FAULT_inc26 := s/count <= count + 32'd1;/count <= (count + 32'd1) \& ~32'h0400_0000;/
+
+.PHONY: counter-test counter-full
+$(COUNTER)/%/counter_test: rtl/egs_sat_counter.sv tests/counter/egs_sat_counter_test.cpp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@if [ $* = rtl ]; then cp rtl/egs_sat_counter.sv $(@D)/; else \
+	  sed "$(COUNTER_FAULT_$*)" rtl/egs_sat_counter.sv > $(@D)/egs_sat_counter.sv; \
+	  if cmp -s rtl/egs_sat_counter.sv $(@D)/egs_sat_counter.sv; then echo "counter: fault $* changed nothing"; exit 1; fi; fi
+	@verilator --cc --exe --build -O3 --public-flat-rw --Mdir $(@D)/obj $(@D)/egs_sat_counter.sv \
+	  tests/counter/egs_sat_counter_test.cpp -o counter_test > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+	@cp $(@D)/obj/counter_test $@
+
+counter-test: $(COUNTER)/rtl/counter_test $(COUNTER)/sat27/counter_test $(COUNTER)/inc26/counter_test
+	$(COUNTER)/rtl/counter_test preset | tee $(COUNTER)/rtl/preset.log; grep -q "^COUNTER PASS" $(COUNTER)/rtl/preset.log
+	$(call expect_fail,counter-test,$(COUNTER)/sat27/preset.log,$(COUNTER)/sat27/counter_test preset,"COUNTER FAIL")
+	$(call expect_fail,counter-test,$(COUNTER)/inc26/preset.log,$(COUNTER)/inc26/counter_test preset,"COUNTER FAIL")
+
+counter-full: $(COUNTER)/rtl/counter_test $(COUNTER)/inc26/counter_test
+	$(COUNTER)/rtl/counter_test full | tee $(COUNTER)/rtl/full.log; grep -q "^COUNTER PASS" $(COUNTER)/rtl/full.log
+	$(call expect_fail,counter-full,$(COUNTER)/inc26/full.log,$(COUNTER)/inc26/counter_test full,"COUNTER FAIL")
 
 # Reference model and the pool arbiter search
 ci-model:
@@ -417,7 +448,8 @@ check-floorplan-fault: $(PART)/4_place.odb
 	env ODB=$(PART)/4_place.odb BAD_ODB=$(CI)/damaged.odb $(OPENROAD) tests/cases/damage_floorplan.tcl > $(CI)/damage.log 2>&1
 	@if env ODB=$(CI)/damaged.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl > $(CI)/damaged_check.log 2>&1; then \
 	  echo "check-floorplan-fault: the check passed a damaged floorplan"; exit 1; fi
-	@for miss in "pins face east, planned west\|pins face west, planned east" "off the M" "within 1 um of"; do \
+	@for miss in "pins face east, planned west\|pins face west, planned east" "off the M" "within 1 um of" \
+	  "on no traced chain"; do \
 	  grep -q "$$miss" $(CI)/damaged_check.log || { echo "check-floorplan-fault: missed '$$miss'"; cat $(CI)/damaged_check.log; exit 1; }; done
 	@echo "check-floorplan-fault: the check fails on the damaged floorplan, as it must"
 

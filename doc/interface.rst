@@ -580,4 +580,4 @@ Partition ports
 
 The partition samples ``csr_*`` at edge c. A write takes effect at edge c+1, and a read loads ``csr_rdata`` at edge c+1, so the spine samples it at c+2. The partition's own core reset takes effect at the second edge after it samples ``core_rst_n`` low and ends at the second edge after it samples it high.
 
-The pool group is not registered at the boundary. ``pool_valid`` is the OR of the sets' full flags, and ``pool_data``, ``pool_bag`` and ``pool_error`` come from the set registers through the set-select mux. ``pool_filled`` leaves a register of its own, which is loaded at the same edge as the full flag. ``pool_grant`` goes straight into the full flags and the set select: when it is high in a cycle, the shown set is free at the end of that cycle, and the partition may start a new bag in it at that edge. ``pool_valid`` stays high in the cycle in which ``pool_grant`` is high, showing the same set.
+The pool group is not registered at the boundary. ``pool_valid`` is the OR of the sets' full flags, and ``pool_data``, ``pool_bag`` and ``pool_error`` come from the set registers through the set-select mux. ``pool_filled`` leaves a register of its own, which is loaded at the same edge as the full flag. ``pool_grant`` goes straight into the full flags and the set select: when it is high in a cycle, the shown set is free at the end of that cycle, and the partition may start a new bag in it at that edge. ``pool_valid`` stays high in the cycle in which ``pool_grant`` is high, showing the same set. While ``pool_valid`` is low, ``pool_data``, ``pool_bag`` and ``pool_error`` are undefined; the spine grants a lane, and captures its set, only while its ``pool_valid`` is high.

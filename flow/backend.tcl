@@ -166,3 +166,33 @@ proc place_fillers {} {
   filler_placement $fillers
   global_connect
 }
+
+# Setup and hold repair. HOLD_DELAY_CELLS names delay cells that only the
+# hold repair may use: the kit's HB cells give about twice the delay of a
+# BUFx2 for their area at FF, and the partition's final utilisation was 2.1
+# points over its target with 3,910 BUFx2 hold buffers (run clean-2). The
+# flow's dont-use list bars them everywhere else. Without the setting, the
+# repair is the one call that it was before.
+proc repair_setup_hold {} {
+  global dont_use_cells
+  set delay_cells {}
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    foreach pattern $::env(HOLD_DELAY_CELLS) {
+      set cells [get_lib_cells -quiet $pattern]
+      if {[llength $cells] == 0} {
+        utl::error FLW 114 "HOLD_DELAY_CELLS: no cell matches $pattern"
+      }
+      lappend delay_cells {*}$cells
+    }
+  }
+  if {[llength $delay_cells] == 0} {
+    repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
+      -repair_tns 100
+    return
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  unset_dont_use $delay_cells
+  repair_timing -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
+    -repair_tns 100
+  set_dont_use $dont_use_cells
+}

@@ -42,6 +42,10 @@ export PART_INSERTION_TARGET_PS ?= 320
 export SETUP_MARGIN_PS ?= 30
 export PART_HOLD_MARGIN_PS ?= 15
 export TOP_HOLD_MARGIN_PS ?= 15
+# Delay cells that only hold repair may use (flow/backend.tcl). With BUFx2
+# alone, 3,910 hold buffers (285 um2) took the partition's final utilisation
+# to 58.1% against its 56% target (run clean-2).
+export PART_HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Slew and capacitance margin of repair_design, in percent
 # The top's extracted wires carried 17 to 68% more capacitance than the

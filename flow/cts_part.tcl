@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/clock.tcl
 source flow/reports.tcl
 source flow/backend.tcl
+source flow/scan_leaf.tcl
 
 load_stage $result_dir/4_place.odb
 read_constraints $::env(SDC)
@@ -29,9 +30,15 @@ report_clock_tree cts_tree core_clk
 check_insertion core_clk $::env(PART_INSERTION_TARGET_PS)
 report_stage_timing cts_tree
 
+# Scan chains by clock leaf, so that few scan links cross leaves and need
+# hold buffers (flow/scan_leaf.tcl)
+foreach {clock bits} $::env(SCAN_CHAINS) {
+  restitch_scan_chains_by_leaf $clock $bits
+}
+estimate_parasitics -placement
+
 # Repair at both corners
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
-  -repair_tns 100
+repair_setup_hold
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_violations.txt
 estimate_parasitics -placement

@@ -39,8 +39,7 @@ if {[info exists ::env(MAX_FANOUT)]} {
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 }
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
-  -repair_tns 100
+repair_setup_hold
 global_route -start_incremental
 # At the top, a repair buffer placed over a partition has no row within the
 # legaliser's default reach, so the top gives it a longer one.

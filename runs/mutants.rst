@@ -109,3 +109,44 @@ Mutant 27 holds the access registers at the issue edge and loads them from the f
      - 20 of 20
 
 The check counts an extra bench only outside a release. By the design's own bench alone the partition keeps 19 of 20 in control, which still meets the bar. The two new runs add 1,776 ``core_clk`` cycles and 0.008 s of simulation to the partition's 1.9 s, and coverage stays at 100% of lines and branches.
+
+Survivors answered at the frozen RTL
+------------------------------------
+
+Each survivor of the frozen RTL (the list above) is answered below, by a test that catches it, or by the reason why no test at its level's ports can. Only mutant 8 is written down as equivalent; no proof tool decided it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - 6, uncorrectable counter stops at 0xF7FF_FFFF (constant bit 27 inverted in ``egs_sat_counter``)
+     - caught by the counter's own test, ``make counter-test`` (below): the copy of the counter with this change fails at cycle 262, where it counts on from 0xFFFF_FFFF to 0. The design's benches cannot reach it: about 4.2 x 10\ :sup:`9` uncorrectable lookups, and the benches may not reach inside ``dut``.
+   * - 7, discarded-bag counter of ``u_part1`` loses bit 26 of its increment (same module)
+     - caught by the same test: the copy with bit 26 of the increment stuck at 0 fails at cycle 201, where it goes from 0x03FF_FFFF to 0. ``make counter-full`` also fails it at cycle 76,695,850 (2\ :sup:`26` events) counting from reset without a preset.
+   * - 17, order queue entry 1 resets to set 1
+     - not equivalent, and no test written from the specification can catch it: it changes ``pool_data``, ``pool_bag`` and ``pool_error`` only while ``pool_valid`` is low (reasoning above). The interface specification (Partition ports) now says that these outputs are undefined in those cycles; before, it gave them no value either. A test of them would hold the partition to the stale entry that the RTL happens to show.
+   * - 8, crossbar row of lane 3 not zeroed in reset
+     - equivalent at the top ports by the reasoning above (the stale row reaches only sums that the first lookup of every bag overwrites, and the spine captures a set only with a grant); the mutant check's own proof did not decide it within its time.
+   * - 27, register-access capture loads in every cycle but the issue cycle
+     - a survivor: only a fabric reset shorter than the specified 8 ``fab_clk`` cycles, arriving under an access, can change the holding registers before the access ends (reasoning above). The bench drives only resets of the specified length, so no test catches it.
+
+The counter's own test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/counter/egs_sat_counter_test.cpp`` drives ``egs_sat_counter`` alone under Verilator and compares its output with an exact model at every edge: one more at each event, no change without one, a stop at 0xFFFF_FFFF, and a clear on reset, also with an event in the reset cycle. In ``preset`` mode it sets the count register through Verilator's public access to 2\ :sup:`k` - 3 for every bit k from 2 to 31, to 0xFFFF_FFF0, and to 4,096 random values (a quarter of them within 256 of saturation), and counts from each. In ``full`` mode it counts from reset through every value into saturation and 1,000 events past it, with one cycle in eight idle.
+
+``make counter-test`` (part of ``make ci``) builds the RTL and two changed copies, the saturation constant with bit 27 inverted (mutant 6) and the increment with bit 26 stuck at 0 (mutant 7). The RTL passes and both copies fail. ``make counter-full`` runs the full count on the RTL and on the second copy. Both ran on this machine at the commit that added them:
+
+::
+
+  COUNTER preset: 1229146 cycles
+  COUNTER PASS
+  counter-test: the check fails on the damaged input, as it must
+  counter-test: the check fails on the damaged input, as it must
+
+  COUNTER full: 4908535201 cycles
+  COUNTER PASS
+  counter-full: the check fails on the damaged input, as it must
+
+The preset run takes under a second and the three builds about 35 s. The full run on the RTL took 3 min 20 s with the machine otherwise idle, and 7 min 42 s beside two flow runs. Neither counts in sign-off's mutant check, which runs only the design's benches on each level's top.

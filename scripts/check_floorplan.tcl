@@ -406,7 +406,10 @@ if {$pins == 0} {
 
 # Scan: chains of at most MAX_CHAIN flops. Stitched chains are traced from
 # each scan_in port; before stitching, the planned split is held instead.
-# The scan flop whose SI a net reaches, through buffer trees and inverters
+# Every scan flop must be on a traced chain, so that a trace cut short by a
+# cell it does not know fails instead of reading a short chain.
+# The scan flop whose SI a net reaches, through buffer trees, delay cells and
+# inverters
 proc chain_next {net} {
   set nets [list $net]
   for {set hop 0} {$hop < 8 && [llength $nets]} {incr hop} {
@@ -424,7 +427,7 @@ proc chain_next {net} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
           lappend forward [[$inst findITerm Y] getNet]
         }
       }
@@ -436,6 +439,7 @@ proc chain_next {net} {
 
 set chains 0
 set longest 0
+set traced 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
     continue
@@ -452,6 +456,7 @@ foreach bterm [$block getBTerms] {
   if {$length > $longest} {
     set longest $length
   }
+  incr traced $length
   if {$length > $::env(MAX_CHAIN)} {
     fault "chain from [$bterm getName] has $length flops, limit $::env(MAX_CHAIN)"
   }
@@ -459,7 +464,9 @@ foreach bterm [$block getBTerms] {
 if {$chains != $::env(PART_CHAINS)} {
   fault "$chains scan_in ports, planned $::env(PART_CHAINS)"
 }
-if {$longest > 0} {
+if {$longest > 0 && $traced != $scan_flops} {
+  fault "[expr {$scan_flops - $traced}] of $scan_flops scan flops are on no traced chain ($chains chains, the longest $longest flops)"
+} elseif {$longest > 0} {
   pass "$chains chains, the longest $longest flops (limit $::env(MAX_CHAIN)), $scan_flops scan flops"
 } elseif {$scan_flops > $::env(PART_CHAINS) * $::env(MAX_CHAIN)} {
   fault "$scan_flops scan flops do not fit $::env(PART_CHAINS) chains of $::env(MAX_CHAIN)"

@@ -58,8 +58,8 @@ set_output_delay {*}$outside -min 0 $registered_outputs
 # The shown set leaves the set registers through the set-select mux, with no port register, and the select fans
 # out to 768 muxes. The spine needs about 420 ps for the south pair: the first mux level, up to 240 um of repeated
 # wire across the centre, the second level and the capture register beside the north pair. The placed top took
-# 264 ps from u_part0's pins to the capture register, so the partition keeps 350 ps after its clock and the
-# spine 561 ps.
+# 264 ps from u_part0's pins to the capture register and the routed top of run top-7 495 ps, so the partition
+# keeps 350 ps after its clock and the spine 561 ps.
 set pool_outputs [get_ports {pool_valid pool_data* pool_bag* pool_error}]
 set_output_delay {*}$outside -max [expr {$core_period - 30 - 350}] $pool_outputs
 set_output_delay {*}$outside -min 0 $pool_outputs

@@ -1,6 +1,7 @@
-# A placed partition with three floorplan faults, for the floorplan check's
+# A placed partition with four floorplan faults, for the floorplan check's
 # own test: one SRAM turned to face away from its channel, one signal pin
-# moved half a track, and one cell moved against a macro.
+# moved half a track, one cell moved against a macro, and one scan link cut
+# halfway along a chain.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -39,6 +40,18 @@ foreach inst [$block getInsts] {
     set box [$macro getBBox]
     $inst setLocation [expr {[$box xMax] + 100}] [$box yMin]
     break
+  }
+}
+
+set cut 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr cut
+    if {$cut == 400} {
+      [$inst findITerm SI] disconnect
+      puts "cut the scan link into [$inst getName]"
+      break
+    }
   }
 }
 
