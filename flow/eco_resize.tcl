@@ -72,9 +72,29 @@ check_placement -verbose -report_file_name $report_dir/resize_placement.txt
 
 # Route
 global_route -end_incremental
+# In run clean-3 the top's incremental detailed route stopped in its third
+# iteration with an internal error of the router (vector<bool>::_M_fill_insert),
+# the same way when it was run again. On such an error every signal wire is
+# destroyed and the whole level is routed again from its global-route
+# guides, as in the route stage.
 if {[llength $changed]} {
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $report_dir/resize_drc.rpt
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $report_dir/resize_drc.rpt]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "resize: the incremental detailed route stopped ($message); $destroyed signal wires destroyed, routed again from the guides"
+    detailed_route {*}$route_args
+  }
   set violations [route_violations $report_dir/resize_drc.rpt]
 } else {
   set violations 0
