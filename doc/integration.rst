@@ -317,7 +317,7 @@ The floorplan note (Raichur-EGS floorplan) gives the port positions, the copies'
 Open items
 ----------
 
-- The partition's final database reads 58.1% utilisation against the 56% target with its 2-point tolerance, which the final floorplan check reports as a miss (``signoff/pending``). Placed, it reads 56.4%, and the outline is sized for 56%.
+- The delivered views are those of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance. The flow of commit 1717ad4 gives 57.5% (run clean-3, partition signed off), but its top did not finish (the resizing round's routing), so no hand-off has been made from it.
 - The SRAM views are typical only and the macros have no layout (Views).
 - The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.

@@ -399,6 +399,8 @@ The third accumulator set adds about 800 flops to each partition, so the partiti
 
 The built figures are those of runs part-9, top-7 and clean-2, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
 
+The chains are first cut from a rough placement, before the clock tree exists. In the partition, the tree stage then restitches them by clock leaf (``flow/scan_leaf.tcl``): the scan flops are ordered leaf by leaf, cut into the same five chains of 832 and reconnected between the same port buffers. Before that step, 2,513 of the partition's 3,669 flop-to-flop scan links crossed leaves in run clean-2 and hold repair buffered 1,562 of them; with it, 3,637 of 4,155 links stay inside one leaf, and 371 scan inputs have a hold cell in run clean-3 (runs/part_hold_cells.rst). The spine's chains are not restitched.
+
 Power
 -----
 
@@ -689,9 +691,9 @@ The floorplan script repeats this derivation from the synthesized cell area and 
      - 143.856 x 208.440 um
      - 143.856 x 207.900 um
 
-The outline of run part-9 is two rows lower than that of run part-4, because its synthesized area is 16 um2 smaller and the height rounds to the nearer row pair. Its cells, taps and macros take 16,694 um2 after placement, 56.4% of the core, which the floorplan check in CI holds within 2 points of 56%. Routed, they take 17,184 um2 (58.1%). The cells and taps then cover 4,405.7 um2, 35% more than the synthesized cells. The 20% allowance held up to placement but not through repair.
+The outline of run part-9 is two rows lower than that of run part-4, because its synthesized area is 16 um2 smaller and the height rounds to the nearer row pair. Its cells, taps and macros take 16,694 um2 after placement, 56.4% of the core, which the floorplan check in CI holds within 2 points of 56%. Routed, they take 17,184 um2 (58.1%). The cells and taps then cover 4,405.7 um2, 35% more than the synthesized cells. The 20% allowance held up to placement but not through repair. Run clean-2's final database read 58.1% too, 2.1 points over the target, and hold buffers were 60% of what the stages after placement added. Since commit 1717ad4 the scan chains are restitched by clock leaf after the tree (Scan) and hold repair may use the kit's HB delay cells, which give about twice a BUFx2's delay for their area. Run clean-3's final database reads 57.5%: cells and taps cover 4,361.4 um2, 34% more than the synthesized cells, with 1,106 HB4xp67 hold cells (112.9 um2) where run clean-2 had 3,910 BUFx2 (285.0 um2).
 
-The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of runs part-9 and part-10 finds no hold miss.
+The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of runs part-9 and part-10 finds no hold miss. Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's dont-use list bars everywhere else (partition only, ``PART_HOLD_DELAY_CELLS``).
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -216,6 +216,47 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - 123,870 (with taps)
      - 24,022
+   * - hold-a, HB delay cells for hold repair (trial from clean-2's placed partition)
+     - ``egs_part``
+     - detailed route, 0 violations (stopped there); figures at global route
+     - +22.6
+     - 0.0
+     - +15.0
+     - 0
+     - 0 (router)
+     - 17,126 (with taps)
+     - 24,864
+   * - hold-b, chains restitched by leaf and HB cells (trial from clean-2's placed partition)
+     - ``egs_part``
+     - ECO (stopped in the resizing round, which run clean-3 repeats); figures at global route
+     - +27.7
+     - 0.0
+     - +15.1
+     - 0
+     - 0 (router)
+     - 17,000 (with taps)
+     - 23,625
+
+   * - clean-3, make signoff from a clean checkout (partition restitched, HB hold cells)
+     - ``egs_part``
+     - SIGNOFF PASS (27 checks); final utilisation 57.5%
+     - +9.2
+     - 0.0
+     - +12.9 (FF)
+     - 0
+     - 0 (router), sampled deck passed
+     - 17,002 (with taps)
+     - 23,644
+   * - clean-3, make signoff from a clean checkout, then resumed at commit 0807a66
+     - ``egs_top``
+     - stopped in the resizing round: router internal error in the incremental route, then 58 violations after a full reroute
+     - +11.4 (swap stage)
+     - 0.0
+     - +7.1 (FF, swap stage)
+     - 0 in global route
+     - 0 after the route stage; 58 after the resizing round's reroute
+     - not written
+     - not written
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -244,3 +285,5 @@ Records:
 - the first clean make signoff, stopped on the partition's sign-off (``clean_1.rst``)
 - the clean make signoff with both levels signed off, own checks and flat timing (``clean_2.rst``)
 - the release runs of both levels on run clean-2's build (``release_1_0.rst``)
+- where the partition's area went after placement, and the hold-cell trials (``part_hold_cells.rst``)
+- the clean make signoff with the partition's hold cells reduced, and the top's resizing round that stopped (``clean_3.rst``)

@@ -4,7 +4,9 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 ![egs_top routed: four partitions around the spine, run clean-2](runs/egs_top_route.png)
 
-Both levels are signed off. Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check is missed: the partition's final database reads 58.1% utilisation against 56% with a 2-point tolerance, so `make signoff` still ends with `signoff: failed: check-floorplan-final`. The placed partition reads 56.4%. The miss stands in `signoff/pending`.
+Both levels are signed off. Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check was missed there: the partition's final database read 58.1% utilisation against 56% with a 2-point tolerance.
+
+Run clean-3 (commit 1717ad4, [runs/clean_3.rst](runs/clean_3.rst)) restitched the partition's scan chains by clock leaf after the tree and let hold repair use the kit's HB delay cells ([runs/part_hold_cells.rst](runs/part_hold_cells.rst)). The partition's final database now reads 57.5%, and its sign-off passed (setup +9.2 ps, hold +12.9 ps). The top of that run did not finish: its resizing round's incremental detailed route stopped with an internal error of the router, and once the round routed the top again from its guides (commit 0807a66, run resumed in the same folder), 58 routing violations remained. So no clean `make signoff` at the current commit has yet passed both levels; run clean-2's build stands as the last one that did.
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -17,8 +19,8 @@ Every figure below comes from run clean-2 on commit d59faba ([runs/clean_2.rst](
 | throughput | 4 lookups per cycle, 136 GB/s | 4.0 lookups per cycle, 136.0 GB/s | sign-off `bench`, both levels |
 | latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | sign-off `bench` and `goals` of `egs_top` |
 | bench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 mutants and 14 of 20 in control | 15 and 16 bench items pass; 100% lines and branches; partition 28 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| setup, `func`, SS | no negative slack | partition +5.2 ps, top +15.4 ps | sign-off `slack` |
-| hold, `func`, FF | no negative slack | partition +6.2 ps, top +8.3 ps | sign-off `slack` |
+| setup, `func`, SS | no negative slack | partition +9.2 ps (run clean-3), top +15.4 ps | sign-off `slack` |
+| hold, `func`, FF | no negative slack | partition +12.9 ps (run clean-3), top +8.3 ps | sign-off `slack` |
 | setup and hold, `shift`, SS and FF | no negative slack | setup at least +4,471.7 ps (partition) and +524.3 ps (top), hold as in `func` | sign-off `slack` |
 | slew, capacitance, fanout | no miss at any corner or mode | 0 slew and capacitance misses on either level, worst slew 291 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout | sign-off `electrical` |
 | port registers against the mean clock arrival | within 47.05 ps (5% of the period) | partition 29.6 ps, top 16.2 ps at SS | sign-off `clocks`, `make clock-report` |
@@ -27,13 +29,13 @@ Every figure below comes from run clean-2 on commit d59faba ([runs/clean_2.rst](
 | partition cells | about 22,000 | 21,903 at synthesis, 26,438 routed without taps | sign-off `size`, final cell report |
 | spine cells | about 16,000 | 19,277 at synthesis, 24,022 routed without taps | sign-off `size`, final cell report |
 | slice cells | about 104,000 | 106,889 at synthesis, 129,774 routed without taps | four partitions and the spine |
-| partition utilisation | 56% | 56.4% placed (CI on commit d40fad9), 58.1% in the final database (miss, 2-point tolerance) | `make check-floorplan`, `make check-floorplan-final` |
+| partition utilisation | 56% | 57.5% in the final database of run clean-3 (2-point tolerance); 58.1% in run clean-2 | `make check-floorplan`, `make check-floorplan-final` |
 | partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 206.820 um core) | `make check-floorplan-final` |
 | slice outline | frozen at 368.928 x 428.220 um | 368.928 x 427.140 um | sign-off `placement`, `make handoff-timing` |
 | channel between partitions | at most 10 um | 9.888 um on both sides | `make check-channels` |
 | SLVT share | at most 35% of cells | partition 2.2% (floorplan check), spine 1.7% (final cell report) | final databases |
 | scan chains | at most 1,000 flops | 27 chains: 5 of 832 per partition, 5 of 773, 1 of 774 and 1 of 81 in the spine; a pattern passes through every chain | `make scan-shift` |
-| static IR drop, partition | 1.0% of 0.7 V per rail | 0.92% VDD, 0.90% VSS | sign-off `ir` of `egs_part` |
+| static IR drop, partition | 1.0% of 0.7 V per rail | 0.93% worst rail (run clean-3); 0.92% VDD, 0.90% VSS in run clean-2 | sign-off `ir` of `egs_part` |
 | static IR drop, top | 2.0% per rail (3% shared with the partition) | 1.21% VDD, 1.27% VSS | sign-off `ir` of `egs_top`, `make ir-split` |
 | power at TT, sustained workload | none set | 329.2 mW, of which 313.0 mW in the partitions (78.3 mW each) | sign-off `power` (estimate) |
 | sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-2 |
@@ -42,11 +44,12 @@ The run table is [runs/runs.rst](runs/runs.rst), and the open item with its figu
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, sign-off of both levels from one clean `make signoff`, flat timing of that build in both modes, and every own check but the one below.
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, sign-off of both levels from one clean `make signoff`, flat timing of that build in both modes, and every own check in run clean-2 but the partition's final utilisation, which holds in run clean-3.
 
 Open:
 
-- The partition's utilisation in its final database, 58.1% against 56% with a 2-point tolerance (`signoff/pending`). The outline is sized for 56% and placement reads 56.4%. The clock tree and the repair and hold buffers add the rest.
+- The top's resizing round on the partition views of run clean-3: the router's internal error in its incremental route, and 58 routing violations (M2 spacing, shorts and cut spacing, mostly clock nets against the rails) after a full reroute ([runs/clean_3.rst](runs/clean_3.rst)). Until it is fixed, `make signoff` at the current commit fails in the top.
+- Mutant survivors: two long-counter mutants are caught by the counter's own test (`make counter-test`) but not by the design's benches; the order queue's reset value shows only on pool outputs that the specification leaves undefined; the access capture enable shows only under a fabric reset shorter than specified ([runs/mutants.rst](runs/mutants.rst)).
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
@@ -61,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the floorplan check with its own test on a damaged copy, and `make bumps-check`. A clean clone of commit d40fad9 passed it in about 15 minutes with `THREADS=4`. `make place` builds both levels through placement. Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the saturating counter's own test with its two faulty copies (`make counter-test`; `make counter-full` counts through all 2^32 values in a few minutes and is not part of CI), the floorplan check with its own test on a damaged copy, and `make bumps-check`. Clean clones of commits 1717ad4 and 0807a66 passed it in about 15 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, with an empty HOME. `make place` builds both levels through placement. Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
 
 The full sign-off run is
 
