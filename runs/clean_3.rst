@@ -116,7 +116,7 @@ Resumed run: the reroute leaves 58 violations
    [INFO DRT-0199]   Number of violations = 58.
    [ERROR FLW-0092] 58 router violations after the resizing round, see build/egs_top/reports/resize_drc.rpt
 
-The router held 58 violations from about its fifth iteration to its sixtieth. The route stage of the same top had reached 0 in 7 iterations from its own guides before the round's changes (11,253, 1,563, 1,140, 37, 3, 3, 0), so the 58 come from the round's changes, not from the reroute; the incremental route's third iteration had also stood at 58 when it stopped. They are 45 M2 spacing misses, 8 shorts and 5 cut-spacing misses, 40 of them against a VDD or VSS shape, mostly on clock nets (the tree's delay nets of ``core_clk``, ``core_clk_regs``, the crossbar's lane clocks, the output and write-hold clocks), spread along the spine from y = 45 to 314 um. Their cause was not read further in this session.
+The router held 58 violations from about its fifth iteration to its sixtieth. The route stage of the same top had reached 0 in 7 iterations from its own guides before the round's changes (11,253, 1,563, 1,140, 37, 3, 3, 0), so the 58 come from the round's changes, not from the reroute; the incremental route's third iteration had also stood at 58 when it stopped. They are 45 M2 spacing misses, 8 shorts and 5 cut-spacing misses, 40 of them against a VDD or VSS shape, mostly on clock nets (the tree's delay nets of ``core_clk``, ``core_clk_regs``, the crossbar's lane clocks, the output and write-hold clocks), spread along the spine from y = 45 to 314 um. A diagnostic session (outside the repository) repeated the round's repair and legalisation on the swap stage's database and took the nearest cell of each violation: 45 sit on BUFx12f buffers and clock gates that the round did not touch (mostly the ``delaybuf_*`` and ``clkbuf_*`` buffers of the ``core_clk`` tree, and the clock gates of a crossbar lane, the write hold and the output register), 7 on buffers that the round inserted, and 6 within 1.1 um of three flops and two other buffers. The same cells had routed clean in the route stage, so most misses follow the round's route around existing clock cells, not its new cells; why was not found in this session.
 
 The top therefore has no final database in this run, and neither its sign-off, the own checks that read it (scan shift, scan-in loads, clock report, flat timing, channels and the fault tests that need the top), nor the top's floorplan check ran on it. The four-state check and the partition's fault tests passed. The run ended after 1 hour 10 minutes with:
 
