@@ -76,7 +76,9 @@ global_route -end_incremental
 # iteration with an internal error of the router (vector<bool>::_M_fill_insert),
 # the same way when it was run again. On such an error every signal wire is
 # destroyed and the whole level is routed again from its global-route
-# guides, as in the route stage.
+# guides, as in the route stage. In the session in which the router had
+# stopped, that left 58 violations; the same reroute in a new session
+# reached 0 (runs/clean_3.rst), so it has to move into a session of its own.
 if {[llength $changed]} {
   set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
     -output_drc $report_dir/resize_drc.rpt]

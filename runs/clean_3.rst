@@ -116,7 +116,23 @@ Resumed run: the reroute leaves 58 violations
    [INFO DRT-0199]   Number of violations = 58.
    [ERROR FLW-0092] 58 router violations after the resizing round, see build/egs_top/reports/resize_drc.rpt
 
-The router held 58 violations from about its fifth iteration to its sixtieth. The route stage of the same top had reached 0 in 7 iterations from its own guides before the round's changes (11,253, 1,563, 1,140, 37, 3, 3, 0), so the 58 come from the round's changes, not from the reroute; the incremental route's third iteration had also stood at 58 when it stopped. They are 45 M2 spacing misses, 8 shorts and 5 cut-spacing misses, 40 of them against a VDD or VSS shape, mostly on clock nets (the tree's delay nets of ``core_clk``, ``core_clk_regs``, the crossbar's lane clocks, the output and write-hold clocks), spread along the spine from y = 45 to 314 um. A diagnostic session (outside the repository) repeated the round's repair and legalisation on the swap stage's database and took the nearest cell of each violation: 45 sit on BUFx12f buffers and clock gates that the round did not touch (mostly the ``delaybuf_*`` and ``clkbuf_*`` buffers of the ``core_clk`` tree, and the clock gates of a crossbar lane, the write hold and the output register), 7 on buffers that the round inserted, and 6 within 1.1 um of three flops and two other buffers. The same cells had routed clean in the route stage, so most misses follow the round's route around existing clock cells, not its new cells; why was not found in this session.
+The router held 58 violations from about its fifth iteration to its sixtieth. The route stage of the same top had reached 0 in 7 iterations from its own guides before the round's changes (11,253, 1,563, 1,140, 37, 3, 3, 0), so the 58 come from the round's changes, not from the reroute; the incremental route's third iteration had also stood at 58 when it stopped. They are 45 M2 spacing misses, 8 shorts and 5 cut-spacing misses, 40 of them against a VDD or VSS shape, mostly on clock nets (the tree's delay nets of ``core_clk``, ``core_clk_regs``, the crossbar's lane clocks, the output and write-hold clocks), spread along the spine from y = 45 to 314 um. A diagnostic session (outside the repository) repeated the round's repair and legalisation on the swap stage's database and took the nearest cell of each violation: 45 sit on BUFx12f buffers and clock gates that the round did not touch (mostly the ``delaybuf_*`` and ``clkbuf_*`` buffers of the ``core_clk`` tree, and the clock gates of a crossbar lane, the write hold and the output register), 7 on buffers that the round inserted, and 6 within 1.1 um of three flops and two other buffers. The same cells had routed clean in the route stage, so most misses follow the round's route around existing clock cells, not its new cells.
+
+A trial then repeated the round in a new session, outside the repository: the same repair and legalisation on the swap stage's database, the incremental global route, every signal wire destroyed, and the whole top routed from the guides, with no incremental route and so no router error before it. It reached 0 violations:
+
+.. code-block:: text
+
+   trial: 33569 signal wires destroyed
+   [INFO DRT-0199]   Number of violations = 11374.
+   [INFO DRT-0199]   Number of violations = 1588.
+   ...
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   trial: violations 0
+
+The reroute of commit 0807a66, in the session in which the router had stopped, read 11,432, 1,646, 1,151, 102, 60, 59, 59 and then 58 to the end. So the 58 misses come from the router's state after its error, not from the round's placement: the reroute must run in a new session. That change (the round writes its database with the wires destroyed, and a new session routes it and finishes the round) is not made yet; commit 0807a66's path stays in the flow, and with it the top's round fails with 58 violations instead of the router's error.
 
 The top therefore has no final database in this run, and neither its sign-off, the own checks that read it (scan shift, scan-in loads, clock report, flat timing, channels and the fault tests that need the top), nor the top's floorplan check ran on it. The four-state check and the partition's fault tests passed. The run ended after 1 hour 10 minutes with:
 

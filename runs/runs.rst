@@ -258,6 +258,17 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not written
      - not written
 
+   * - resize-fresh, the top's resizing round with the reroute in a new session (trial on run clean-3's swap-stage database)
+     - ``egs_top``
+     - detailed route of the whole top after the round, 0 violations (stopped there)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not written
+     - not written
+
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:

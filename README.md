@@ -6,7 +6,7 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 Both levels are signed off. Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check was missed there: the partition's final database read 58.1% utilisation against 56% with a 2-point tolerance.
 
-Run clean-3 (commit 1717ad4, [runs/clean_3.rst](runs/clean_3.rst)) restitched the partition's scan chains by clock leaf after the tree and let hold repair use the kit's HB delay cells ([runs/part_hold_cells.rst](runs/part_hold_cells.rst)). The partition's final database now reads 57.5%, and its sign-off passed (setup +9.2 ps, hold +12.9 ps). The top of that run did not finish: its resizing round's incremental detailed route stopped with an internal error of the router, and once the round routed the top again from its guides (commit 0807a66, run resumed in the same folder), 58 routing violations remained. So no clean `make signoff` at the current commit has yet passed both levels; run clean-2's build stands as the last one that did.
+Run clean-3 (commit 1717ad4, [runs/clean_3.rst](runs/clean_3.rst)) restitched the partition's scan chains by clock leaf after the tree and let hold repair use the kit's HB delay cells ([runs/part_hold_cells.rst](runs/part_hold_cells.rst)). The partition's final database now reads 57.5%, and its sign-off passed (setup +9.2 ps, hold +12.9 ps). The top of that run did not finish: its resizing round's incremental detailed route stopped with an internal error of the router, and once the round routed the top again from its guides in the same session (commit 0807a66, run resumed in the same folder), 58 routing violations remained; the same reroute in a new session reached 0 in a trial. So no clean `make signoff` at the current commit has yet passed both levels; run clean-2's build stands as the last one that did.
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -48,7 +48,7 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 
 Open:
 
-- The top's resizing round on the partition views of run clean-3: the router's internal error in its incremental route, and 58 routing violations (M2 spacing, shorts and cut spacing, mostly clock nets against the rails) after a full reroute ([runs/clean_3.rst](runs/clean_3.rst)). Until it is fixed, `make signoff` at the current commit fails in the top.
+- The top's resizing round on the partition views of run clean-3: the router's internal error in its incremental route, and 58 routing violations (M2 spacing, shorts and cut spacing, mostly clock nets against the rails) after a full reroute in the same session. The same reroute in a new session reached 0 in a trial, so the reroute has to move into a session of its own ([runs/clean_3.rst](runs/clean_3.rst)). Until then, `make signoff` at the current commit fails in the top.
 - Mutant survivors: two long-counter mutants are caught by the counter's own test (`make counter-test`) but not by the design's benches; the order queue's reset value shows only on pool outputs that the specification leaves undefined; the access capture enable shows only under a fabric reset shorter than specified ([runs/mutants.rst](runs/mutants.rst)).
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
