@@ -4,7 +4,7 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 ![egs_top routed: four partitions around the spine, run clean-2](runs/egs_top_route.png)
 
-Both levels are signed off. Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check was missed there: the partition's final database read 58.1% utilisation against 56% with a 2-point tolerance.
+Both levels are signed off in the build of run clean-2 (release 1.0). Run clean-2, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d59faba with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), every own check passed with its fault test, and flat timing across both levels met setup and hold at SS and FF in both modes for all 16 stream and bank pairs ([runs/clean_2.rst](runs/clean_2.rst)). One target of the project's own floorplan check was missed there: the partition's final database read 58.1% utilisation against 56% with a 2-point tolerance.
 
 Run clean-3 (commit 1717ad4, [runs/clean_3.rst](runs/clean_3.rst)) restitched the partition's scan chains by clock leaf after the tree and let hold repair use the kit's HB delay cells ([runs/part_hold_cells.rst](runs/part_hold_cells.rst)). The partition's final database now reads 57.5%, and its sign-off passed (setup +9.2 ps, hold +12.9 ps). The top of that run did not finish: its resizing round's incremental detailed route stopped with an internal error of the router, and once the round routed the top again from its guides in the same session (commit 0807a66, run resumed in the same folder), 58 routing violations remained; the same reroute in a new session reached 0 in a trial. So no clean `make signoff` at the current commit has yet passed both levels; run clean-2's build stands as the last one that did.
 
@@ -44,7 +44,7 @@ The run table is [runs/runs.rst](runs/runs.rst), and the open item with its figu
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, sign-off of both levels from one clean `make signoff`, flat timing of that build in both modes, and every own check in run clean-2 but the partition's final utilisation, which holds in run clean-3.
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages, sign-off of both levels from one clean `make signoff` (run clean-2, commit d59faba), flat timing of that build in both modes, and every own check in run clean-2 but the partition's final utilisation, which holds in run clean-3.
 
 Open:
 
