@@ -103,7 +103,7 @@ PART_SOURCES := \
 	$(call sources,$(PART)/route.src,flow/route.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_ROUTE_SETTINGS))) \
 	$(call sources,$(PART)/eco.src,flow/eco.tcl flow/swaps.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_ECO_SETTINGS))) \
-	$(call sources,$(PART)/resize.src,flow/eco_resize.tcl flow/resize_swaps.tcl flow/swaps.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) \
+	$(call sources,$(PART)/resize.src,flow/eco_resize.tcl flow/resize_reroute.tcl flow/resize_common.tcl flow/resize_tail.tcl flow/resize_swaps.tcl flow/swaps.tcl flow/extract.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_RESIZE_SETTINGS))) \
 	$(call sources,$(PART)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
 		$(PART_SDC) $(call settings,$(PART_FINAL_SETTINGS))) \
@@ -123,7 +123,7 @@ TOP_SOURCES := \
 	$(call sources,$(TOP)/groute.src,flow/groute.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_GROUTE_SETTINGS))) \
 	$(call sources,$(TOP)/route.src,flow/route.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_ROUTE_SETTINGS))) \
 	$(call sources,$(TOP)/eco.src,flow/eco.tcl flow/swaps.tcl flow/extract.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_ECO_SETTINGS))) \
-	$(call sources,$(TOP)/resize.src,flow/eco_resize.tcl flow/resize_swaps.tcl flow/swaps.tcl flow/extract.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) \
+	$(call sources,$(TOP)/resize.src,flow/eco_resize.tcl flow/resize_reroute.tcl flow/resize_common.tcl flow/resize_tail.tcl flow/resize_swaps.tcl flow/swaps.tcl flow/extract.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) \
 		$(call settings,$(TOP_RESIZE_SETTINGS))) \
 	$(call sources,$(TOP)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(TOP_BACKEND_TCL) \
 		$(TOP_SDC) $(call settings,$(TOP_FINAL_SETTINGS)))
@@ -273,6 +273,7 @@ $(PART)/resize.sha: $(PART)/5_eco.odb
 
 $(PART)/5_resize.odb: $(PART)/resize.sha
 	$(call run,$(PART),resize,$(PART_ROUTE_ENV) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) $(OPENROAD) flow/eco_resize.tcl)
+	$(call run,$(PART),resize_reroute,$(PART_ROUTE_ENV) $(OPENROAD) flow/resize_reroute.tcl)
 	$(call run,$(PART),resize_swaps,RESULT_DIR=$(PART) $(OPENROAD) flow/resize_swaps.tcl)
 
 # Final database, netlist, SPEF and GDS
@@ -356,6 +357,7 @@ $(TOP)/resize.sha: $(TOP)/5_eco.odb $(PART_VIEWS)
 
 $(TOP)/5_resize.odb: $(TOP)/resize.sha
 	$(call run,$(TOP),resize,$(TOP_ROUTE_ENV) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) $(OPENROAD) flow/eco_resize.tcl)
+	$(call run,$(TOP),resize_reroute,$(TOP_ROUTE_ENV) $(OPENROAD) flow/resize_reroute.tcl)
 	$(call run,$(TOP),resize_swaps,RESULT_DIR=$(TOP) $(OPENROAD) flow/resize_swaps.tcl)
 
 # Final database, netlist, SPEF and GDS, with the routed partition's own GDS

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 source flow/backend.tcl
+source flow/resize_common.tcl
 
 load_stage $result_dir/5_eco.odb
 set ::clock_tree_built 1
@@ -13,14 +14,6 @@ read_parasitics $result_dir/eco/5_route
 read_constraints $::env(SDC)
 read_parasitics $result_dir/eco/5_route
 set_dont_use $dont_use_cells
-
-proc electrical_misses {file} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set channel [open $file]
-  set count [regexp -all -line {\(VIOLATED\)} [read $channel]]
-  close $channel
-  return $count
-}
 
 report_stage_timing resize_before
 set setup_before [worst_slack -max]
@@ -74,66 +67,32 @@ check_placement -verbose -report_file_name $report_dir/resize_placement.txt
 global_route -end_incremental
 # In run clean-3 the top's incremental detailed route stopped in its third
 # iteration with an internal error of the router (vector<bool>::_M_fill_insert),
-# the same way when it was run again. On such an error every signal wire is
-# destroyed and the whole level is routed again from its global-route
-# guides, as in the route stage. In the session in which the router had
-# stopped, that left 58 violations; the same reroute in a new session
-# reached 0 (runs/clean_3.rst), so it has to move into a session of its own.
+# the same way when it was run again. A full reroute from the guides in the
+# session in which the router had stopped left 58 violations; the same
+# reroute in a new session reached 0 (runs/clean_3.rst). So the database is
+# written with its guides before the router runs, and on such an error this
+# session ends with a marker: flow/resize_reroute.tcl then routes the whole
+# level again in a session of its own.
+set reroute_marker $result_dir/eco/resize_reroute.txt
+file delete -force $reroute_marker $result_dir/5_resize_groute.odb
+set state [open $result_dir/eco/resize_state.tcl w]
+puts $state [list set changed $changed]
+puts $state [list set misses_before $misses_before]
+puts $state [list set setup_before $setup_before]
+puts $state [list set hold_before $hold_before]
+close $state
 if {[llength $changed]} {
-  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $report_dir/resize_drc.rpt]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    puts "resize: the incremental detailed route stopped ($message); $destroyed signal wires destroyed, routed again from the guides"
-    detailed_route {*}$route_args
+  write_db $result_dir/5_resize_groute.odb
+  if {[catch {detailed_route {*}[resize_route_args]} message]} {
+    write_report resize_reroute.txt "the incremental detailed route stopped: $message"
+    set channel [open $reroute_marker w]
+    puts $channel $message
+    close $channel
+    puts "resize: the incremental detailed route stopped ($message); flow/resize_reroute.tcl routes the level again in a new session"
+    exit 0
   }
   set violations [route_violations $report_dir/resize_drc.rpt]
 } else {
   set violations 0
 }
-place_fillers
-
-# Checks
-check_supply_pins resize
-if {![design_is_routed -verbose]} {
-  utl::error FLW 91 "the design has unrouted nets after the resizing round"
-}
-if {$violations > 0} {
-  utl::error FLW 92 "$violations router violations after the resizing round, see $report_dir/resize_drc.rpt"
-}
-write_db $result_dir/5_resize.odb
-
-# Results with the new extraction
-write_parasitics $result_dir/eco/5_resize
-read_parasitics $result_dir/eco/5_resize
-read_constraints $::env(SDC)
-read_parasitics $result_dir/eco/5_resize
-report_stage_timing resize_after_route
-
-# Swaps on the new wires
-# Rerouting around the new buffers moved hold at FF by up to 5.7 ps (6.7 to
-# 1.0 ps in a partition build), so the swap targets are applied again. A
-# swap keeps every wire, so the new extraction stays valid.
-# Extraction reorders the wires of the database in memory, and a database
-# written after it lost router patches (1,595 minimum-area misses on M4 and
-# M5 in sign-off). So the swaps are only listed here, and flow/resize_swaps.tcl
-# makes them on the database as it was routed.
-source flow/swaps.tcl
-repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $::env(ECO_GUARD_PS)
-repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $::env(ECO_GUARD_PS)
-write_report resize_swaps.txt [join $swaps \n]
-report_stage_timing resize_after
-set misses_after [electrical_misses $report_dir/resize_electrical_after.txt]
-write_report resize_summary.txt [format \
-  "%s resizing round: %d cells new or resized, %d threshold swaps after routing; slew, capacitance and fanout misses %d to %d; setup %.1f to %.1f ps, hold %.1f to %.1f ps with extracted parasitics" \
-  $design [llength $changed] [llength $swaps] $misses_before $misses_after $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
+source flow/resize_tail.tcl
