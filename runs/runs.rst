@@ -269,6 +269,17 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not written
      - not written
 
+   * - reroute-part, the resizing round's second session on run clean-3's partition (scratch, marker written by hand)
+     - ``egs_part``
+     - resizing round with a full reroute in a new session, and its swaps
+     - +5.3
+     - not written
+     - +12.1
+     - 0
+     - 0 (router)
+     - not written
+     - not written
+
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -298,3 +309,4 @@ Records:
 - the release runs of both levels on run clean-2's build (``release_1_0.rst``)
 - where the partition's area went after placement, and the hold-cell trials (``part_hold_cells.rst``)
 - the clean make signoff with the partition's hold cells reduced, and the top's resizing round that stopped (``clean_3.rst``)
+- the resizing round's second session, tried on the partition (``resize_reroute.rst``)
