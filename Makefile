@@ -678,10 +678,13 @@ ir-split:
 	python3 scripts/ir_split.py $(SIGNOFF)/egs_top/ir VDD
 	python3 scripts/ir_split.py $(SIGNOFF)/egs_top/ir VSS
 
+# The damaged copy keeps only the first five fields of the cut's last row. In
+# run clean-4 the cut at 20,000,000 bytes ended inside the last number, and
+# the row still read as whole.
 ir-split-fault:
 	@mkdir -p $(OWN)/fault/ir
 	cp $(SIGNOFF)/egs_top/ir/VDD.tcl $(SIGNOFF)/egs_top/ir/VDD.voltage.csv $(OWN)/fault/ir/
-	head -c 20000000 $(SIGNOFF)/egs_top/ir/VDD.current.csv > $(OWN)/fault/ir/VDD.current.csv
+	head -c 20000000 $(SIGNOFF)/egs_top/ir/VDD.current.csv | sed '$$ s/,[^,]*,[^,]*$$//' > $(OWN)/fault/ir/VDD.current.csv
 	$(call expect_fail,ir-split-fault,$(OWN)/fault/ir_split.log,\
 	  python3 scripts/ir_split.py $(OWN)/fault/ir VDD,"is not a resistor row")
 
