@@ -96,7 +96,7 @@ PART_SOURCES := \
 		$(call settings,$(PART_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(PART_CHAINS)') \
 	$(call sources,$(PART)/shift.src,flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/place.src,flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS)) \
 	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl flow/scan_leaf.tcl flow/scan.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_CTS_SETTINGS))) \
 	$(call sources,$(PART)/groute.src,flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_GROUTE_SETTINGS))) \
@@ -107,7 +107,7 @@ PART_SOURCES := \
 		$(call settings,$(PART_RESIZE_SETTINGS))) \
 	$(call sources,$(PART)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
 		$(PART_SDC) $(call settings,$(PART_FINAL_SETTINGS))) \
-	$(call sources,$(PART)/views.src,flow/views.tcl scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS))
+	$(call sources,$(PART)/views.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS))
 
 TOP_SOURCES := \
 	$(call sources,$(TOP)/synth.src,$(TOP_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
@@ -591,7 +591,7 @@ flat-timing: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	@status=0; for mode in func shift; do \
 	  log=$(OWN)/egs_top/flat_$$mode.log; \
 	  env $(FLAT_ENV) MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|FAIL|flat)" $$log || tail -5 $$log; \
+	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|slew|FAIL|flat)" $$log || tail -5 $$log; \
 	done; exit $$status
 
 flat-timing-fault: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
@@ -777,7 +777,7 @@ handoff-timing:
 	@status=0; for mode in func shift; do \
 	  log=$(HANDOFF_TIMING)/flat_$$mode.log; \
 	  env $(HANDOFF_FLAT_ENV) MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|FAIL|flat)" $$log || tail -5 $$log; \
+	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|slew|FAIL|flat)" $$log || tail -5 $$log; \
 	done; \
 	cd $(HANDOFF) && grep -E "egs_top.v|egs_part.v|_(ss|ff).spef|egs_top_(func|shift).sdc|egs_top.gds" MANIFEST.txt; \
 	exit $$status

@@ -81,3 +81,10 @@ export ECO_SETUP_TARGET_PS ?= 5
 # The resizing round repairs slew and capacitance on the extracted wires
 # with this margin, in percent.
 export ECO_SLEW_MARGIN_PCT ?= 20
+
+# Partition views
+# Every data input of the partition's timing views gets this slew limit, the
+# kit's own limit on its cells' inputs (default_max_transition of the ASAP7
+# libraries), so that the top repairs and signs off the slew at the pins
+# (scripts/view_limits.py).
+export VIEW_INPUT_MAX_TRANSITION_PS ?= 320

@@ -25,6 +25,12 @@ set_clock_latency -source 0 [all_clocks]
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+# The view's inputs carry scalar constraints, taken at the slew of the SDC's
+# driving cell, and no slew limit, so the top would check slew only up to its
+# nets' drivers. Run clean-4's flat netlist read 704 ps at a partition input's
+# hold cell (runs/clean_4.rst). The limit makes the top hold the slew at the pin.
+exec python3 scripts/view_limits.py $view_dir/${design}_$corner.lib \
+  --max-transition-ps $::env(VIEW_INPUT_MAX_TRANSITION_PS) >@ stdout
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

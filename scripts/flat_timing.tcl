@@ -161,6 +161,37 @@ foreach check $checks {
   }
 }
 
+# Slew and capacitance across the levels
+# Each level checks slew only up to its own edge: the partition drives its
+# inputs with the SDC's driving cell, and the top's view of a partition pin
+# had no slew limit before run clean-4. The flat netlist, with both levels'
+# extraction joined, reads every net that crosses the edge whole. Run
+# clean-4 read 233 violators here, 230 of them partition input cells.
+foreach corner {ss ff} {
+  set file $::env(FLAT_WORK)/electrical_${mode}_$corner.txt
+  if {[catch {
+    report_check_types -max_slew -max_capacitance -corner $corner -digits 1 > $file.worst
+    report_check_types -max_slew -max_capacitance -violators -corner $corner -digits 1 > $file
+  } message]} {
+    lappend failures "slew and capacitance $corner: the report stopped ($message)"
+    continue
+  }
+  set channel [open $file.worst]
+  set worst [read $channel]
+  close $channel
+  if {![regexp -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)} $worst -> pin limit value slack]} {
+    lappend failures "slew and capacitance $corner: no worst pin in $file.worst"
+    continue
+  }
+  set channel [open $file]
+  set count [regexp -all -line {\(VIOLATED\)} [read $channel]]
+  close $channel
+  puts [format "slew and capacitance %s: %d violators; worst slew %s %s ps (limit %s)" $corner $count $pin $value $limit]
+  if {$count > 0} {
+    lappend failures "slew and capacitance $corner: $count violators, see $file"
+  }
+}
+
 foreach failure $failures {
   puts "FAIL  $failure"
 }
