@@ -85,7 +85,7 @@ The top was built on the partition's views of this run. Global route ended with 
 
    egs_top ECO: 14 threshold swaps; setup 11.4 to 11.4 ps, hold -0.3 to 7.1 ps with extracted parasitics
 
-The resizing round found 62 slew misses and inserted 49 buffers in 61 nets. Its incremental detailed route then stopped with an internal error of the router in its third iteration:
+The resizing round's repair_design found 62 slew violations within its 20% margin (``RSZ-0034``; the timer's own check at the limits listed none, ``resize_electrical_before.txt``), resized 3 cells and inserted 49 buffers in 61 nets. Its incremental detailed route then stopped with an internal error of the router in its third iteration:
 
 .. code-block:: text
 
@@ -143,4 +143,4 @@ The top therefore has no final database in this run, and neither its sign-off, t
 
 The figures that ``--record`` wrote into the clone's ``runs/signoff.csv`` were not committed: the committed file keeps run clean-2's, on which release 1.0 rests.
 
-What is left: the top's resizing round on the partition views of this run. Its 62 slew misses before the round, and the 58 routing misses after it, are the next things to read (``resize_electrical_before.txt`` and ``resize_drc.rpt`` of the top), before another clean ``make signoff``.
+What is left: the top's resizing round on the partition views of this run. Its 62 slew violations within the margin before the round, and the 58 routing misses after it, are the next things to read (``resize_electrical_before.txt`` and ``resize_drc.rpt`` of the top), before another clean ``make signoff``.

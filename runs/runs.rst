@@ -280,6 +280,37 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not written
      - not written
 
+   * - clean-4, make signoff from a clean checkout (resizing round's reroute in its own session)
+     - ``egs_part``
+     - SIGNOFF PASS (27 checks); final utilisation 57.5%, floorplan check passed
+     - +9.2
+     - 0.0
+     - +12.9 (FF)
+     - 0
+     - 0 (router), sampled deck passed
+     - 17,002 (with taps)
+     - 23,644
+   * - clean-4, make signoff from a clean checkout (resizing round's reroute in its own session)
+     - ``egs_top``
+     - SIGNOFF PASS (28 checks); flat timing failed: whole slice setup -15.8 ps at SS, 233 slew violators across the partition edge
+     - +14.8
+     - 0.0
+     - +6.5 (FF)
+     - 0 in global route
+     - 0 (router, after the reroute in a new session), sampled deck passed
+     - 123,850 (with taps)
+     - 23,856
+   * - view-slew, the top's resizing round on run clean-4's swap-stage database with the views' inputs limited to 320 ps (stopped in its route)
+     - ``egs_top``
+     - repair only: 272 slew violations at partition pins, 410 buffers inserted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not written
+     - not written
+
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -310,3 +341,4 @@ Records:
 - where the partition's area went after placement, and the hold-cell trials (``part_hold_cells.rst``)
 - the clean make signoff with the partition's hold cells reduced, and the top's resizing round that stopped (``clean_3.rst``)
 - the resizing round's second session, tried on the partition (``resize_reroute.rst``)
+- the clean make signoff with the top's reroute in its own session, and the flat slew across the partition edge (``clean_4.rst``)
