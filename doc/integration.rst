@@ -26,7 +26,7 @@ Views
      - ``egs_part.gds``, ``egs_part.lef``
    * - Liberty of ``egs_part`` at SS, TT and FF
      - timing of the top by its blocks
-     - ``egs_part_ss.lib``, ``egs_part_tt.lib``, ``egs_part_ff.lib``, written one session a corner from the routed partition, without a driving cell, and ``egs_part_<corner>_early.lib`` with each output's early arrival, for hold (read with ``read_liberty -min``)
+     - ``egs_part_ss.lib``, ``egs_part_tt.lib``, ``egs_part_ff.lib``, written one session a corner from the routed partition, without a driving cell, with a 320 ps ``max_transition`` on every data input (from commit 81df610: the inputs' constraints are scalars taken at the SDC's driving cell, so the chip must hold the slew at the pin), and ``egs_part_<corner>_early.lib`` with each output's early arrival, for hold (read with ``read_liberty -min``)
    * - final netlists of both levels and the flat slice
      - gate simulation, equivalence, chip timing
      - ``egs_top.v``, ``egs_part.v``, ``egs_top_flat.v``
@@ -317,7 +317,7 @@ The floorplan note (Raichur-EGS floorplan) gives the port positions, the copies'
 Open items
 ----------
 
-- The delivered views are those of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance. The flow of commit 1717ad4 gives 57.5% (run clean-3, partition signed off), but its top did not finish (the resizing round's routing), so no hand-off has been made from it.
+- The delivered views are those of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, and whose views carry no slew limit on their inputs. Flat timing of run clean-4's netlists (both levels signed off) reads 233 slew violators at SS on the nets that cross the partition edge, and 389 on run clean-2's; the chip integrator must hold the slew at each partition input to 320 ps, which the views of commit 81df610 state. No hand-off has been made from run clean-4.
 - The SRAM views are typical only and the macros have no layout (Views).
 - The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
