@@ -1083,6 +1083,8 @@ The pool group was first given 200 ps inside the partition. A trial synthesis of
 
 Flat timing of runs part-9 and top-7 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 
+The partition's input budgets assume each input driven by a ``BUFx2`` with no wire, and the partition's timing views give its inputs scalar constraints taken at that slew. Run clean-4 (commit 29c8326), whose partition puts an HB delay cell on 574 of its 593 input ports, missed the whole slice by 15.8 ps at SS on E2 to E3 write data of ``u_part3``: a spine buffer beside the E2 registers drives both north copies' pins, 156 um north, and the far end's 704 ps slew takes the HB4 cell from about 140 ps to 373 ps. Since commit 81df610 the views limit the slew at every data input to the kit's 320 ps, so that the top repairs those nets, and flat timing checks slew across the partition edge.
+
 .. list-table:: Worst setup slack at SS as built (ps)
    :header-rows: 1
    :widths: 54 16 30

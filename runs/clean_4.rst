@@ -147,7 +147,7 @@ The path, read with the flat timing set-up (``report_checks -format full_clock_e
    u_part3/input552/Y (BUFx2)                                     1348.0
    data arrival 1348.6, required 1332.9, slack -15.8 ps; hold at FF on the same pin +410.6 ps
 
-``place6469``, a spine repair buffer beside the E2 registers, drives ``req_wdata[78]`` of both north copies (pins at y 296.8 um, 156 um north and up to 77 um east of it). At the far end the slew is 704 ps, and the partition's first cell on that port is an HB4 hold cell, whose delay rises from about 140 ps at the slew the partition assumed (its SDC drives every input with a BUFx2 and no wire) to 373 ps. The partition's hold repair put an HB cell directly on 574 of its 593 input ports in this flow (run clean-2 had plain buffers there), which made the path sensitive to the input slew.
+``place6469``, a spine repair buffer beside the E2 registers, drives ``req_wdata[78]`` of both north copies (pins at y 296.8 um, 156 um north and up to 77 um east of it). At the far end the slew is 704 ps, and the partition's first cell on that port is an HB4 hold cell, whose delay rises from about 140 ps at the slew the partition assumed (its SDC drives every input with a BUFx2 and no wire) to 373 ps. The partition's hold repair put an HB cell directly on 574 of its 593 input ports in this flow (the hold repair of run clean-2 had only buffers), which made the path sensitive to the input slew.
 
 Neither level sees that slew. The partition's timing view gives each input a capacitance and scalar setup and hold constraints, with no slew dependence and no ``max_transition``, so the top's timer and repair_design check the slew only at the driver (154 ps), and the partition's own checks see the BUFx2 it assumed. The flat netlist with both levels' extraction does see it. ``report_check_types -max_slew -max_capacitance -violators`` in the flat timing set-up at SS:
 
