@@ -189,3 +189,59 @@ Before the fix was committed, the top's resizing round ran on a copy of this run
 The trial was stopped in its incremental route, so that run clean-4b (the top rebuilt on the limited views) would not route beside it in the machine's 47 GB. It shows that the top's timer and repair_design honour the views' limit; the routed result is run clean-4b's.
 
 Not covered by the fix: the three top cells whose slew flat timing reads over the limit (``_17380_/B2`` 384.8 ps, ``_17199_/C2`` 370.2 ps, ``_17382_/B2`` 324.4 ps) sit on ``pool_data`` nets of the south copies, driven by a partition output buffer (``BUFx6f``) through 35 to 42 fF of top wire. The view's output transition table is load-dependent, and the top's own timing and sign-off read those nets under the limit (worst slew at sign-off 281.4 ps at ``place6502/Y``); the flat netlist, with the partition's driver and its wire to the port, reads more.
+
+Run clean-4b: the top rebuilt on the limited views
+--------------------------------------------------
+
+Run clean-4b is ``make signoff SIGNOFF_FLAGS=--record`` run again in run clean-4's folder after a fast-forward to commit 81df610 (01:50), so it is not a clean checkout. The partition's stages did not run again (their stamps held); its views stage wrote the views again with the limit (``view_limits: ... 602 data inputs limited to 320 ps, clock inputs left free: core_clk``), and the top ran again from its floorplan. The partition's sign-off ran again and passed with the figures above.
+
+.. code-block:: text
+
+   groute (repair with the limits): worst setup slack 4.5 ps, worst hold slack 8.3 ps   (clean-4: 13.7, 14.4)
+   route: router violations 0
+   egs_top ECO: 7 threshold swaps; setup 25.6 to 25.6 ps, hold 2.9 to 8.3 ps with extracted parasitics
+   before the resizing round, 4 slew violators at the limits, none at a partition pin
+   egs_top resizing round: 77 cells new or resized, 0 threshold swaps after routing; slew, capacitance
+     and fanout misses 4 to 0; setup 25.6 to 24.9 ps, hold 8.3 to 8.4 ps with extracted parasitics
+   resize: the incremental route completed in the first session; nothing to route again
+   spine: 29,677 cells with taps, 24,149 without (clean-4: 23,856)
+
+Flat timing on the new top and run clean-4's partition, func mode (shift: setup at least +9,078.2 ps for the pairs and +459.2 ps for the whole slice at SS, the same hold):
+
+.. code-block:: text
+
+   stream bank  setup ss (ps)        setup ff (ps)        hold ss (ps)         hold ff (ps)
+   0      0-3   19.2 E5-E6           414.4 sideband       33.8 sideband        10.9 sideband
+   1      0-3   19.2 E5-E6           430.7 E4-E5          28.6 sideband        9.0 sideband
+   2      0-3   19.2 E5-E6           424.4 sideband       40.5 sideband        15.7 sideband
+   3      0-3   19.2 E5-E6           430.7 E4-E5          35.8 sideband        13.1 sideband
+   far pair     19.2                 414.4                28.6                 9.0
+   whole slice setup ss: 9.2 ps      setup ff: 211.8 ps   hold ss: 12.6 ps     hold ff: 8.4 ps
+   slew and capacitance ss: 6 violators; worst slew _17380_/B2 355.1 ps (limit 320.0)
+   slew and capacitance ff: 2 violators; worst slew _17380_/B2 333.9 ps (limit 320.0)
+   FAIL  slew and capacitance ss: 6 violators
+   FAIL  slew and capacitance ff: 2 violators
+
+The whole slice now meets setup (+9.2 ps at SS, was -15.8) and hold (+8.4 ps at FF), and no partition input is left among the slew violators (230 before). What remains are six top cells on nets that partition outputs drive:
+
+.. code-block:: text
+
+   _17380_/B2  355.1 ps     _17382_/B2  339.6 ps     _17199_/C2  326.1 ps
+   _17386_/B2  325.1 ps     _26646_/A1  323.1 ps     _23500_/A1  323.0 ps      (SS, limit 320)
+
+Their cause is the output side of the same view. In run clean-4 the top read ``_17380_/B2`` at 182 ps where flat timing read 384.8 ps (a session with the top's netlist, SPEF and the partition's SS view): the view's pin ``pool_data[404]`` has a load-dependent transition table, and 20.2 fF of pin capacitance that stands for the partition's own wire from its driver to the port. In the partition, that driver (``place8002``, ``BUFx6f``) sits 81.4 um from the port, and the wire's resistance, which the view leaves out, slows the edge before the top's 28 fF of wire. Of the partition's 1,080 output ports, 182 have their driver more than 50 um from the port (median 3.8 um, largest 117.8 um). The fix belongs to the partition: a driver at each output port, or a port load in its SDC that makes its repair buffer at the port. Both need the partition built again, which did not fit in this session.
+
+Both levels passed sign-off again; the top's sign-off, which now reads the views' limit at each partition pin, found no slew miss:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.024949 ns, u_part3/pool_valid to u_pool_output.capture_data[336]$_DFF_P_/D
+                      hold/func/FF: 0.008437 ns, u_core_reset.part_entry_rst_n$_DFF_P_/QN to u_core_reset.part_rst_n[0]$_DFF_P_/SI
+   PASS  electrical   slew/func/SS: 0 pins over; worst place7196/A 0.3029 ns (at most 0.32)
+   PASS  clocks       port_skew/func/SS/core_clk: 0.028795 ns (at most 0.04705)
+   PASS  ir           drop/VDD: 1.2047 %, drop/VSS: 1.2601 % (at most 2)
+   SIGNOFF PASS egs_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS egs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: failed: own-checks          (flat-timing only; ir-split and its fault test passed)
+
+Every other own check passed as in run clean-4, with the final floorplan check of both levels. ``runs/signoff.csv`` keeps run clean-4's figures, the last from a clean checkout.

@@ -311,6 +311,17 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not written
      - not written
 
+   * - clean-4b, run clean-4's folder at commit 81df610 (views with the input slew limit; top rebuilt from its floorplan)
+     - ``egs_top``
+     - SIGNOFF PASS (28 checks); flat timing met setup and hold, 6 slew violators at SS on partition output nets
+     - +24.9
+     - 0.0
+     - +8.4 (FF)
+     - 0 in global route
+     - 0 (router, incremental route completed), sampled deck passed
+     - 123,884 (with taps)
+     - 24,149
+
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:

@@ -6,7 +6,7 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 Run clean-4, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 29c8326 with an empty `build/`, gave SIGNOFF PASS on `egs_part` (27 checks) and on `egs_top` (28 checks; `lock` is not applicable outside the project's folder, and passes in it), and every own check passed but two: flat timing, which the current commit addresses, and the fault test of `ir-split`, whose damaged copy happened to stay readable and has been made robust ([runs/clean_4.rst](runs/clean_4.rst)). The top's resizing round now routes the level again in a session of its own when the router stops (it did, as in run clean-3), and the partition's final utilisation of 57.5% holds the floorplan's target.
 
-Flat timing across both levels found what neither level's sign-off sees: the top's long nets into the north copies reach the partitions' first cells, which the partition's hold repair now makes HB delay cells, with up to 737 ps of slew against the kit's 320 ps. That gave a whole-slice setup miss of 15.8 ps at SS (E2 to E3 write data of `u_part3`) and 233 slew violators at SS; the release build (run clean-2) has 389 such violators, found only now. The partition's timing views had no slew limit on their inputs, so the top checked slew only up to each net's driver. Commit 81df610 gives every data input of the views the kit's 320 ps limit and adds a slew and capacitance check to flat timing; run clean-4b rebuilds the top on those views in run clean-4's folder.
+Flat timing across both levels found what neither level's sign-off sees: the top's long nets into the north copies reach the partitions' first cells, which the partition's hold repair now makes HB delay cells, with up to 737 ps of slew against the kit's 320 ps. That gave a whole-slice setup miss of 15.8 ps at SS (E2 to E3 write data of `u_part3`) and 233 slew violators at SS; the release build (run clean-2) has 389 such violators, found only now. The partition's timing views had no slew limit on their inputs, so the top checked slew only up to each net's driver. Commit 81df610 gives every data input of the views the kit's 320 ps limit and adds a slew and capacitance check to flat timing. Run clean-4b rebuilt the top on those views in run clean-4's folder (not a clean checkout): both levels SIGNOFF PASS again, flat timing met setup and hold everywhere (whole slice +9.2 ps setup at SS, +8.4 ps hold at FF, every pair and the far pair), and 6 flat slew violators remain at SS (worst 355.1 ps), on nets that partition outputs drive from up to 86 um inside the partition; that fix needs the partition built again.
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -22,10 +22,10 @@ Every figure below comes from run clean-4 on commit 29c8326 ([runs/clean_4.rst](
 | setup, `func`, SS | no negative slack | partition +9.2 ps, top +14.8 ps | sign-off `slack` |
 | hold, `func`, FF | no negative slack | partition +12.9 ps, top +6.5 ps | sign-off `slack` |
 | setup and hold, `shift`, SS and FF | no negative slack | setup at least +4,454.6 ps (partition) and +505.8 ps (top), hold as in `func` | sign-off `slack` |
-| slew, capacitance, fanout | no miss at any corner or mode | each level's sign-off: 0 slew and capacitance misses, worst slew 281.4 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout. Across the partition edge, not met: the flat netlist reads 233 slew violators at SS (230 partition input cells, worst 737.4 ps), and 389 in run clean-2 | sign-off `electrical`; `make flat-timing` (check added at commit 81df610, run on run clean-4's netlists) |
+| slew, capacitance, fanout | no miss at any corner or mode | each level's sign-off: 0 slew and capacitance misses, worst slew 281.4 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout. Across the partition edge, not met: the flat netlist reads 233 slew violators at SS in run clean-4 (230 partition input cells, worst 737.4 ps) and 389 in run clean-2; 6 in run clean-4b (worst 355.1 ps), all on nets driven by partition outputs | sign-off `electrical`; `make flat-timing` (slew check from commit 81df610) |
 | port registers against the mean clock arrival | within 47.05 ps (5% of the period) | partition 32.8 ps, top 38.2 ps at SS | sign-off `clocks`, `make clock-report` |
 | partition port budgets | the specification's, in all four placements | every port group met in R0, MY, MX and R180 in both modes in run clean-2; table in the integration notes (Partition port budgets) | `make budget-table RUN=clean-2` |
-| flat timing, both levels extracted | no negative slack at SS and FF in both modes | not met in `func`: every pair met (far pair setup +17.3 ps at SS, hold +9.5 ps at FF), whole slice setup -15.8 ps at SS on two write-data endpoints of `u_part3`, hold +6.4 ps at FF; `shift` met (setup at least +505.8 ps, hold +6.4 ps) | `make flat-timing` |
+| flat timing, both levels extracted | no negative slack at SS and FF in both modes | run clean-4: not met in `func`, every pair met (far pair setup +17.3 ps at SS, hold +9.5 ps at FF) but the whole slice missed setup by 15.8 ps at SS on two write-data endpoints of `u_part3`. Run clean-4b (views with the input slew limit): met in both modes, every pair and the far pair (setup +19.2 ps at SS, hold +9.0 ps at FF), whole slice setup +9.2 ps at SS and hold +8.4 ps at FF | `make flat-timing` |
 | partition cells | about 22,000 | 21,903 at synthesis, 23,644 routed without taps | sign-off `size`, final cell report |
 | spine cells | about 16,000 | 19,277 at synthesis, 23,856 routed without taps | sign-off `size`, final cell report |
 | slice cells | about 104,000 | 106,889 at synthesis, 118,432 routed without taps | four partitions and the spine |
@@ -48,7 +48,7 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 
 Open:
 
-- Flat timing and slew across the partition edge (run clean-4): whole slice setup -15.8 ps at SS and 233 flat slew violators at SS, from the top's long nets into partition inputs whose views had no slew limit. The views now carry the limit (commit 81df610); run clean-4b rebuilds the top on them in run clean-4's folder, so it is not a clean checkout. Three violators on south `pool_data` nets are driven by partition outputs and are not addressed by the input limit ([runs/clean_4.rst](runs/clean_4.rst)).
+- Slew across the partition edge: run clean-4b's flat netlist reads 6 slew violators at SS and 2 at FF (worst `_17380_/B2` 355.1 ps against 320), top cells on nets driven by partition outputs whose drivers sit up to 86 um from their ports, a wire that the partition's view lumps into its pin capacitance. It needs the partition built again, with a driver at each output port. No clean `make signoff` at commit 81df610 has run yet ([runs/clean_4.rst](runs/clean_4.rst), `signoff/pending`).
 - Mutant survivors: two long-counter mutants are caught by the counter's own test (`make counter-test`) but not by the design's benches; the order queue's reset value shows only on pool outputs that the specification leaves undefined; the access capture enable shows only under a fabric reset shorter than specified ([runs/mutants.rst](runs/mutants.rst)).
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
