@@ -318,6 +318,7 @@ Open items
 ----------
 
 - The delivered views are those of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, and whose views carry no slew limit on their inputs. Flat timing of run clean-4's netlists (both levels signed off) reads 233 slew violators at SS on the nets that cross the partition edge, and 389 on run clean-2's; the chip integrator must hold the slew at each partition input to 320 ps, which the views of commit 81df610 state. No hand-off has been made from run clean-4.
+- The views' output transition tables lump the partition's wire from each output driver to its port into the pin capacitance. 182 of the 1,080 output ports have their driver more than 50 um inside (up to 118 um), and on six top nets that such outputs drive, flat timing reads up to 355 ps of slew at SS where the top's timing with the views reads about half (run clean-4b). A chip that loads those outputs with long wires should time them flat, as ``make flat-timing`` does.
 - The SRAM views are typical only and the macros have no layout (Views).
 - The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
