@@ -150,5 +150,7 @@ Noticed
 -------
 
 - The top's grid of this run has 15 VDD straps on M5 against 69 VSS straps (floorplan note, Top power grid). Run clean-4's top had 69 of each: the 54 short VDD segments in the channels between the north and south pairs (y 211.9 to 217.6 um, x up to 141.3 um from each die edge) are missing from ``3_pdn.odb`` on, while the VSS segments stayed. The partition's abstract obstruction of this run reaches y 207.644 um and 0.211 um (run clean-4: 207.383 and 0.241), about 0.26 um closer to its top edge, where the port buffers now sit, and the power grid generator left no VDD segment in the narrowed gap; its log gives no warning. Sign-off's ``grid`` check passed and the ``ir`` check read the worst VDD node of the 655 in those channels at 0.698246 V (1.75 mV, 0.25%, at ``FILLER_798_2666``, 144.450, 216.270 um), since the channel's M2 rails are fed from the spine's straps. It was read after the run and not changed.
+
+  Read again later on the databases of runs clean-4 and clean-6: the channels between the north and south pairs hold no rows and no cells (0 instances in ``6_final.odb``, rows start at x 146.340 um), so the missing shapes fed no cell. Besides the M5 segments, the channel parts of the M6 VDD strap at y 217.293 to 217.581 um are missing; the strap remains over the spine (x 146.664 to 222.384 um). Its top edge lies 1.039 um from the north copies' obstruction at y 218.620 um (run clean-4: 1.300 um from 218.881 um), inside the partition grid's halo of 1.0 um plus spacing, and the M5 VDD segments ended on it. A scratch run of the grid commands of ``flow/pdn_top.tcl`` on this run's ``2_floorplan.odb`` gave the same 15 VDD M5 shapes with the halo of 1.0 um and all 69 with a halo of 0.7 um, together with the whole M6 strap. The flow was not changed, since the shapes feed no cell.
 - The top's own output ports are driven from buffers up to 147 um inside the die (median 109 um, run clean-4b; ``TOP_PORT_BUFFERS_AT_PORTS`` is 0). The chip times the slice flat from its netlists and SPEF, which hold that wire, so no view lumps it; it was left as it is.
 - The swap stage's figure of the partition (setup -401.5 ps) is the stale timer figure that ``part_hold_cells.rst`` explains; the guard of ``flow/swaps.tcl`` compares each swap against the other check's worst slack of the round's start, not of the moment.

@@ -25,5 +25,5 @@ What stays open in the release:
 - The SRAM views are typical only, so timing, power and IR figures through the macros are estimates.
 - Sign-off DRC ran on sampled windows, LVS traced metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed.
-- The top's grid has no VDD straps on M5 in the channels between the north and south pairs (``clean_6.rst``, Noticed); sign-off's grid and IR checks pass.
+- The top's grid has no VDD straps on M5 and only the spine's part of one M6 VDD strap in the channels between the north and south pairs, which hold no cells (``clean_6.rst``, Noticed); sign-off's grid and IR checks pass.
 - Thin margins: partition setup +5.8 ps at SS, partition VDD drop 0.95% against 1.0%, partition utilisation 58.0% against 56% with a 2-point tolerance.

@@ -53,11 +53,11 @@ Open (none of them a sign-off miss):
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
 - Thin margins in run clean-6: the partition's setup slack is +5.8 ps at SS, its VDD drop 0.95% against 1.0%, and its final utilisation 58.0% against 56% with a 2-point tolerance.
-- The top's grid of run clean-6 has lost the short VDD straps on M5 in the channels between the north and south pairs (15 VDD against 69 VSS M5 straps), after the partition's abstract obstruction grew by 0.26 um toward the channel; sign-off's grid and IR checks pass, and the worst VDD node in those channels drops 0.25% ([runs/clean_6.rst](runs/clean_6.rst)).
+- The top's grid of run clean-6 lacks some VDD shapes in the channels between the north and south pairs: the channel parts of the M6 VDD strap at y 217.293 um (it remains over the spine) and the 54 short M5 VDD segments that ended on it (15 VDD against 69 VSS M5 straps). The channels hold no rows and no cells, so these shapes fed no cell. The strap lies 1.039 um from the north copies' obstruction in this run (1.300 um in run clean-4), and the grid generator keeps the spine's straps out of the partition grid's halo of 1.0 um around it; a scratch grid on run clean-6's floorplan with a 0.7 um halo kept all 69 VDD segments and the whole strap (not a flow change). Sign-off's grid and IR checks pass ([runs/clean_6.rst](runs/clean_6.rst)).
 
 ## Release 1.1
 
-Release 1.1 is the build of run clean-6 (commit ece5113, record committed as 94016c4, tag `release-1.1`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks; `lock` not applicable in the clone, passed in the project's folder), with the record check holding every figure to run clean-6 ([runs/release_1_1.rst](runs/release_1_1.rst)). Open in the release: the typical-only SRAM views behind every figure through the macros, the sampled DRC and trace-only LVS of sign-off, the assumed bumps of the IR analysis, the missing VDD M5 straps in the channels between the pairs, and the thin partition margins listed above.
+Release 1.1 is the build of run clean-6 (commit ece5113, record committed as 94016c4, tag `release-1.1`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks; `lock` not applicable in the clone, passed in the project's folder), with the record check holding every figure to run clean-6 ([runs/release_1_1.rst](runs/release_1_1.rst)). Open in the release: the typical-only SRAM views behind every figure through the macros, the sampled DRC and trace-only LVS of sign-off, the assumed bumps of the IR analysis, the VDD shapes missing from the channels between the pairs, which hold no cells, and the thin partition margins listed above.
 
 ## Release 1.0
 
