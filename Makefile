@@ -641,7 +641,7 @@ check-channels-fault:
 	  env ODB=$(OWN)/fault/channel.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "west channel between the pairs .* limit" "east channel between the pairs .* limit")
 
-# E2 against the crossbar band, and top M6 straps against the partition pins
+# E2 against the crossbar band, top M6 straps against the partition pins, and grid straps by rail
 check-review-fault:
 	@mkdir -p $(OWN)/fault
 	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/e2.odb $(OPENROAD) tests/cases/damage_e2.tcl \
@@ -654,6 +654,11 @@ check-review-fault:
 	$(call expect_fail,check-review-fault,$(OWN)/fault/m6_strap_check.log,\
 	  env ODB=$(OWN)/fault/m6_strap.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "top M6 strap of VDD .* from u_part0/")
+	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/grid.odb $(OPENROAD) tests/cases/damage_grid.tcl \
+	  > $(OWN)/fault/damage_grid.log 2>&1 || { tail -5 $(OWN)/fault/damage_grid.log; exit 1; }
+	$(call expect_fail,check-review-fault,$(OWN)/fault/grid_check.log,\
+	  env ODB=$(OWN)/fault/grid.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "M5 straps in the spine: VDD [0-9]*, VSS" "M6 straps in the west channel: VDD 1, VSS 0")
 
 # Floorplan note: its tables from the final databases of both levels
 .PHONY: floorplan-note floorplan-note-fault

@@ -83,7 +83,7 @@ The 12 macros stand in five columns of two tiers on the side away from the spine
 Keep-outs
 ---------
 
-The databases store no halo on the macros or the copies, so the keep-outs come from the floorplan and grid scripts and from the rows that they leave. In the partition, tap insertion stops the rows 2 um short of every macro, which keeps cells off the macro pins on the channel side and leaves room for the macro supply vias, and the SRAM grid is defined with the same 2 um halo. At the top, the rows stop 2 um short of every copy, and the partition grid has a halo of 1 um.
+The databases store no halo on the macros or the copies, so the keep-outs come from the floorplan and grid scripts and from the rows that they leave. In the partition, tap insertion stops the rows 2 um short of every macro, which keeps cells off the macro pins on the channel side and leaves room for the macro supply vias, and the SRAM grid is defined with the same 2 um halo. At the top, the rows stop 2 um short of every copy. The partition grid has a halo of 1 um at the copies' sides and of 10 um, the channel's limit, above and below them, so the core grid keeps no strap below M8 in the channels and margins (the plan, Top grid).
 
 The channels and the margins around the copies have no reason to hold top-level cells or wires, because every partition pin faces the spine. In run top-5 the legaliser still moved repair buffers of scan nets from the north copies into the west channel, and the router took one of those nets around the die edge, as the top's floorplan script records. The top's floorplan script therefore cuts the rows in the channels back to the spine, and its grid script puts routing obstructions on M1 to M7 over the channels and the margins. The obstructions are made after the grid, because the grid generator would keep its straps out of them. The keep-out table shows whether the top database has them.
 

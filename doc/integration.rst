@@ -127,7 +127,7 @@ The table gives what the slice's neighbours see when one reset is asserted while
 Port timing
 -----------
 
-The budgets are the specification's limits. They count from the mean clock arrival at the slice's own registers, not from the clock port. A chip register that exchanges data with a port must therefore be clocked at that arrival, and the chip's clock tree sees each copy's clock port as a sink with that insertion delay. Minimum delays are 0 on all ports, each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output is loaded with 5 fF. Both SDCs put 30 ps of setup and 8 ps of hold uncertainty on every clock, with derates of 0.95 (early) and 1.05 (late).
+The budgets are the specification's limits. They count from the mean clock arrival at the slice's own registers, not from the clock port. A chip register that exchanges data with a port must therefore be clocked at that arrival, and the chip's clock tree sees each copy's clock port as a sink with that insertion delay. Minimum delays are 0 on all ports, and each input is driven by a ``BUFx2_ASAP7_75t_R``. Both SDCs put 30 ps of setup and 8 ps of hold uncertainty on every clock, with derates of 0.95 (early) and 1.05 (late).
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,47 @@ The budgets are the specification's limits. They count from the mean clock arriv
      - half of 10 ns each way
      -
 
+The SDCs load each port group with the wire to its partner. The chip may order the partner's pins differently, so that wire is taken as the span of the group's pins along the die edge, plus the 10 um channel where the partner is across one, at the top's largest fitted wire capacitance (M6, 0.218 fF/um). The specification places the index streams' unit next to the slice and the output stream's consumer across a channel, and we take every other group across a channel too. On an input the wire loads the partner's ``BUFx2``. An output also drives one ``BUFx2`` input (0.51 fF) and keeps at least the specification's 5 fF.
+
+.. list-table:: Port loads in the SDCs
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - ports
+     - pin span
+     - partner
+     - load
+   * - ``idx_valid``, ``idx_data``
+     - 7.2 um
+     - next to the slice
+     - 1.57 fF
+   * - ``wr_valid``, ``wr_bank``, ``wr_row``, ``wr_data``
+     - 14.7 um
+     - across a channel
+     - 5.38 fF
+   * - ``ahb_`` inputs
+     - 4.7 um
+     - across a channel
+     - 3.20 fF
+   * - ``core_rst_n``, ``fab_rst_n``, ``scan_en``, ``scan_in``
+     - 1.8 um
+     - across a channel
+     - 2.57 fF
+   * - ``out_valid``, ``out_lane``, ``out_bag``, ``out_error``, ``out_data``
+     - 43.1 um
+     - across a channel
+     - 12.09 fF
+   * - ``wr_ready``
+     - 14.7 um
+     - across a channel
+     - 5.89 fF
+   * - ``ahb_`` outputs, ``scan_out``
+     - 4.7 um or less
+     - across a channel
+     - 5 fF (derived 3.7 fF or less)
+
+Every top port meets one buffer of the slice next to it (``flow/port_buffers.tcl``, as in the partition): an input drives that buffer's pin, and an output is driven by that buffer, which the flow's repair sizes for the load above. The final stage reports the distance from each port to its driver or farthest cell (``final_port_cells.txt``).
+
 The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run clean-2 read them. For example, at SS a chip register that launches an index must be clocked 511.6 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. Index data must not be launched earlier than that arrival, because the index inputs carry the top's thinnest input hold (+19.0 ps at SS on ``idx_data[92]``).
 
 .. list-table:: Mean clock arrival at the spine's registers, run clean-2 (ps)
@@ -207,7 +248,7 @@ The index ports go straight into capture registers, and the outputs leave regist
 Partition port budgets
 ----------------------
 
-Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
+Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, except ``pool_valid``, which steers the spine's capture of all 768 data bits and keeps 310 ps, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
 
 The table below sets each budget beside the slack that flat timing across both levels reads through each copy's pins, and ``make budget-table RUN=NAME`` regenerates it from the build's final netlists and parasitics. Setup through ``scan_in`` is not constrained in the ``func`` mode, because the slice's SDC cuts the setup check from its ``scan_in`` ports, and scan shift is timed in the ``shift`` mode. ``csr_addr[3:2]`` are held at 0 by the spine's register file, and the ``csr_wdata`` bits that ECCINJ does not have are not read, so those bits have no timed path.
 

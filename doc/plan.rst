@@ -520,6 +520,10 @@ The check draws each copy's current at the midpoint of each of its M6 pin stripe
      - 7.143 um
      - VDD and VSS 1.571 um apart, so that one strap of each rail runs on every column of that rail's bumps.
 
+The channels between the pairs and the margins at the die edge hold no rows and no cells, so the core grid keeps no strap there below M8. The partition grid's halo reaches 10 um, the channel's limit, above and below each copy, and 1 um at its sides, so every M5, M6 and M7 strap of the core grid ends at the copies or at the spine. With the earlier halo of 1 um on every side, pdngen kept or dropped each channel strap by its distance from the copy's routed obstruction, which moves with the partition's layout, and run clean-6 lost one M6 strap and 54 M5 segments of VDD in the channels while their VSS twins stayed. None of them fed a cell.
+
+The top's floorplan check counts the straps of each rail by layer and region (the spine, each channel and each margin). It fails on any strap below M8 in a channel or margin, and wherever the two rails differ, with two exceptions. The spine's rows alternate from a VSS rail and end on one, so M1 and M2 may hold one more VSS rail than VDD. The M8 and M9 mesh crosses every region whole, and a region that is not a whole number of its pitches wide may show one more strap of either rail.
+
 Each M6 to M7 crossing has 4 x 7 = 28 V6 cuts at a 78 nm pitch (0.29 ohm), each M7 to M8 crossing 26 x 7 = 182 V7 cuts (0.045 ohm) and each M8 to M9 crossing 17 x 18 = 306 V8 cuts at a 114 nm pitch (0.021 ohm). The cut pitches keep the kit's V6 and V8 spacing.
 
 The expected drop of each part follows from the current per strap. A strap that carries i per um and is fed every p um drops i r p^2/8, with r its resistance per um. For the bump we take the M8 and M9 mesh as sheets of 1.2 and 1.4 ohm per square and the bump cell as a disc around a 16 um pad.
@@ -1079,7 +1083,7 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - output register and port wire, the consumer takes 470 ps
      - 441 ps budget
 
-The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register. The split is now 350 ps and 561 ps.
+The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register, so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 188 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register and missed the spine's 561 ps by up to 28 ps, while the partition kept at least 48 ps of its 350 ps. ``pool_valid`` now has 310 ps inside the partition and 601 ps in the spine.
 
 Flat timing of runs part-9 and top-7 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 
@@ -1115,7 +1119,7 @@ The output side had the matching fault. The views' output tables lump the partit
 
 Hold at FF is thinnest at +6.2 ps over the whole slice in flat timing, +6.6 ps in the top's sign-off and +1.0 ps in the partition's sign-off of run part-10.
 
-The two paths that the requirements name as single-cycle, the SRAM read into E5 and the accumulate at E10, close with little to spare, and the E8 to E9 estimate was low. In run part-9 that path takes 836 ps from the launching clock pin to the product register. Of that, 143 ps is the buffer tree that carries one multiplicity bit to its 59 loads, and the capture clock arrives 65 ps before the launch clock. The south pair's pool path through the spine, which the placed top had put at 264 ps, takes 495 ps from the ``pool_valid`` pin of ``u_part0`` to the capture register in run top-7.
+The two paths that the requirements name as single-cycle, the SRAM read into E5 and the accumulate at E10, close with little to spare, and the E8 to E9 estimate was low. In run part-9 that path takes 836 ps from the launching clock pin to the product register. Of that, 143 ps is the buffer tree that carries one multiplicity bit to its 59 loads, and the capture clock arrives 65 ps before the launch clock. The south pair's pool path through the spine, which the placed top had put at 264 ps, took 495 ps from the ``pool_valid`` pin of ``u_part0`` to the capture register in run top-7, and 519 ps from that pin and 579 ps from the pin of ``u_part1`` in run clean-6.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -31,10 +31,11 @@ export TOP_PLACE_DENSITY ?= 0.30
 # flow/port_buffers.tcl). In run clean-4b the partition's output buffers sat
 # up to 118 um inside the block (182 of 1,080 over 50 um), and flat timing read
 # slews over the limit on the top's side of those nets that neither level's
-# timing saw. The top's outputs leave the slice, whose integration notes give
-# their driver distance; they are left where the placer puts them.
+# timing saw. The top's own ports get the same treatment, so that the chip
+# sees at each port the buffer sized for the load that the top's SDC derives;
+# in run clean-6 the top's output buffers sat up to 159 um inside the die.
 export PART_PORT_BUFFERS_AT_PORTS ?= 1
-export TOP_PORT_BUFFERS_AT_PORTS ?= 0
+export TOP_PORT_BUFFERS_AT_PORTS ?= 1
 
 # Output load that the partition's repair stages size for, in fF. The
 # specification loads each port with 5 fF and the partition's sign-off times

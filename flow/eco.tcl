@@ -35,9 +35,12 @@ repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $guard_ps
 repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $guard_ps
 
 # Results
+# The parasitics are read again, so that every delay is computed afresh
+# after the swaps instead of updated one cell at a time.
 write_report eco_swaps.txt [join $swaps \n]
+read_parasitics $result_dir/eco/5_route
 report_stage_timing eco_after
 write_report eco_summary.txt [format "%s ECO: %d threshold swaps; setup %.1f to %.1f ps, hold %.1f to %.1f ps with extracted parasitics" \
-  $design [llength $swaps] $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
+  $design [llength $swaps] $setup_before [current_worst max] $hold_before [current_worst min]]
 
 write_db $result_dir/5_eco.odb

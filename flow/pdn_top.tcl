@@ -35,8 +35,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # M7 pairs at 10.8 um cross every M6 pin stripe of a copy, with one pair on
 # the copy's centre line and the outer pairs 6.8 um inside its edges.
+# The halo reaches 10 um, the channel's limit, above and below each copy, so
+# the core grid keeps no strap below M8 in the channels and margins, which
+# hold no rows. With a 1 um halo, whether a channel strap stayed depended on
+# the copy's routed obstruction, and in run clean-6 one M6 strap and 54 M5
+# segments of VDD went while their VSS twins stayed.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells egs_part \
-  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0 R180 MX MY} -halo {1.0 10.0 1.0 10.0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 6.820 \
   -starts_with POWER
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078

@@ -34,8 +34,9 @@ source flow/swaps.tcl
 repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $::env(ECO_GUARD_PS)
 repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $::env(ECO_GUARD_PS)
 write_report resize_swaps.txt [join $swaps \n]
+read_parasitics $result_dir/eco/5_resize
 report_stage_timing resize_after
 set misses_after [electrical_misses $report_dir/resize_electrical_after.txt]
 write_report resize_summary.txt [format \
   "%s resizing round: %d cells new or resized, %d threshold swaps after routing; slew, capacitance and fanout misses %d to %d; setup %.1f to %.1f ps, hold %.1f to %.1f ps with extracted parasitics" \
-  $design [llength $changed] [llength $swaps] $misses_before $misses_after $setup_before [worst_slack -max] $hold_before [worst_slack -min]]
+  $design [llength $changed] [llength $swaps] $misses_before $misses_after $setup_before [current_worst max] $hold_before [current_worst min]]

@@ -66,9 +66,24 @@ proc output_slack {name delay} {
   return $worst
 }
 
+# The worst slack of one check over every path group and corner, from the
+# paths themselves. The timer's worst_slack is updated incrementally after a
+# swap and read -1003.1 ps in run clean-3 where no path was below +8.8 ps
+# (runs/part_hold_cells.rst), so the guard does not use it.
+proc current_worst {delay} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
 proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
   global swaps
-  set other_before [worst_slack [expr {$guard_delay eq "max" ? "-max" : "-min"}]]
+  set other [current_worst $guard_delay]
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $target_ps \
       -group_path_count 500 -endpoint_path_count 1]
@@ -95,18 +110,25 @@ proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
           continue
         }
         replace_cell $inst $cell
-        # A swap that takes the other check below the guard goes back
+
+        # A swap goes back if the other check, on the cell's own paths or
+        # anywhere else, falls below the guard or below its worst of the
+        # moment before. Its new input load reaches paths that do not pass
+        # the cell, so the whole design is read again.
         set after [output_slack $name $guard_delay]
-        if {$after < min($guard_ps, $other_before)} {
+        set other_after [current_worst $guard_delay]
+        if {$after < min($guard_ps, $other) || $other_after < min($guard_ps, $other)} {
           replace_cell $inst [lindex [get_lib_cells */$master] 0]
           continue
         }
+        set other $other_after
         lappend swaps "$name $master [get_property $inst ref_name]"
         incr changed
         break
       }
     }
-    puts "$delay swaps, round $round: $count failing endpoints, $changed cells swapped"
+    puts [format "%s swaps, round %d: %d failing endpoints, %d cells swapped, other check's worst %.1f ps" \
+      $delay $round $count $changed $other]
     if {!$changed} {
       break
     }

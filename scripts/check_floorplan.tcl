@@ -224,6 +224,89 @@ if {[$block getName] eq "egs_top"} {
       pass [format "%d top M6 strap shapes, the nearest %.3f um from a partition M6 pin (%s to %s), %d pin shapes" \
         [llength $straps] [um $gap] $net $pin_name [llength $pins]]
     }
+
+    # Grid straps by rail, layer and region
+    # A strap shape counts in every region that it overlaps. The channels and
+    # margins hold no rows, and the partition grid's halo keeps the core grid
+    # out of them below M8. Elsewhere each rail must have as many straps as
+    # the other, except where the plan gives the reason: the followpin rails
+    # on M1 and M2 alternate from VSS, so a region may hold one more VSS rail,
+    # and the M8 and M9 mesh crosses regions that are no whole number of its
+    # pitches, so either rail may show one more strap there.
+    set die [$block getDieArea]
+    lassign [dict get $boxes u_part0] sw_x0 sw_y0 sw_x1 sw_y1
+    lassign [dict get $boxes u_part1] se_x0 se_y0 se_x1 se_y1
+    lassign [dict get $boxes u_part2] nw_x0 nw_y0 nw_x1 nw_y1
+    lassign [dict get $boxes u_part3] ne_x0 ne_y0 ne_x1 ne_y1
+    set regions [list \
+      spine [list $sw_x1 [$die yMin] $se_x0 [$die yMax]] \
+      "west channel" [list $sw_x0 $sw_y1 $sw_x1 $nw_y0] \
+      "east channel" [list $se_x0 $se_y1 $se_x1 $ne_y0] \
+      "west margin" [list [$die xMin] [$die yMin] $sw_x0 [$die yMax]] \
+      "east margin" [list $se_x1 [$die yMin] [$die xMax] [$die yMax]] \
+      "south-west margin" [list $sw_x0 [$die yMin] $sw_x1 $sw_y0] \
+      "south-east margin" [list $se_x0 [$die yMin] $se_x1 $se_y0] \
+      "north-west margin" [list $nw_x0 $nw_y1 $nw_x1 [$die yMax]] \
+      "north-east margin" [list $ne_x0 $ne_y1 $ne_x1 [$die yMax]]]
+    set strap_layers {M1 M2 M5 M6 M7 M8 M9}
+    set counts [dict create]
+    foreach rail {VDD VSS} {
+      set net [$block findNet $rail]
+      if {$net eq "NULL"} {
+        fault "no $rail net"
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} {
+            continue
+          }
+          set layer [[$wire getTechLayer] getName]
+          if {$layer ni $strap_layers} {
+            continue
+          }
+          foreach {region box} $regions {
+            lassign $box x0 y0 x1 y1
+            if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+              dict incr counts "$layer,$region,$rail"
+            }
+          }
+        }
+      }
+    }
+    set grid_misses 0
+    set lines {}
+    foreach layer $strap_layers {
+      foreach {region box} $regions {
+        set vdd [expr {[dict exists $counts "$layer,$region,VDD"] ? [dict get $counts "$layer,$region,VDD"] : 0}]
+        set vss [expr {[dict exists $counts "$layer,$region,VSS"] ? [dict get $counts "$layer,$region,VSS"] : 0}]
+        if {$vdd == 0 && $vss == 0} {
+          if {$region eq "spine"} {
+            fault "no $layer strap of either rail in the spine"
+            incr grid_misses
+          }
+          continue
+        }
+        lappend lines [format "  %-3s %-18s VDD %4d  VSS %4d" $layer $region $vdd $vss]
+        if {$region ne "spine" && $layer ni {M8 M9}} {
+          fault "$layer straps in the $region: VDD $vdd, VSS $vss, where the core grid keeps none"
+          incr grid_misses
+        } elseif {$layer in {M1 M2} && !($vss == $vdd || $vss == $vdd + 1)} {
+          fault "$layer followpin rails in the $region: VDD $vdd, VSS $vss"
+          incr grid_misses
+        } elseif {$layer in {M8 M9} && abs($vdd - $vss) > 1} {
+          fault "$layer mesh straps in the $region: VDD $vdd, VSS $vss"
+          incr grid_misses
+        } elseif {$layer ni {M1 M2 M8 M9} && $vdd != $vss} {
+          fault "$layer straps in the $region: VDD $vdd, VSS $vss"
+          incr grid_misses
+        }
+      }
+    }
+    puts "grid straps by layer and region:\n[join $lines \n]"
+    if {!$grid_misses} {
+      pass "grid straps of both rails agree by layer and region, none below M8 in the channels and margins"
+    }
   }
   if {[llength $faults]} {
     puts "floorplan check: [llength $faults] misses"

@@ -29,9 +29,15 @@ name = ["pool_grant"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
 
+# shown set's valid, which steers the spine's capture of all 768 data bits
+[[timing.port]]
+name = ["pool_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.601]
+
 # shown set, straight from the set registers through the set-select mux
 [[timing.port]]
-name = ["pool_valid", "pool_data", "pool_bag", "pool_error"]
+name = ["pool_data", "pool_bag", "pool_error"]
 modes = ["func"]
 output_ns = [0.0, 0.561]
 

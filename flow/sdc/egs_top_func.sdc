@@ -28,8 +28,23 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
 }
 
 # Drivers and loads
+# Every input is driven by a BUFx2, as the specification sets. The wire to a port's partner is taken as the span of
+# the port's group along the die edge, because the chip may order the partner's pins differently, plus the 10 um
+# channel where the partner is across one, at the top's largest fitted wire capacitance (M6, 0.218 fF/um). The index
+# streams' unit sits next to the slice and the output stream's consumer across a channel. The specification places
+# no other partner, so we take every other group across a channel. An output also drives one BUFx2 input (0.51 fF)
+# and keeps at least the specification's 5 fF. The spans are those of the floorplan's port table.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set port_wire_cap 0.218
+set port_channel 10.0
+set port_buffer_pin 0.51
+set_load [expr {7.2 * $port_wire_cap}] [get_ports {idx_valid* idx_data*}]
+set_load [expr {(14.7 + $port_channel) * $port_wire_cap}] [get_ports {wr_valid wr_bank* wr_row* wr_data*}]
+set_load [expr {(4.7 + $port_channel) * $port_wire_cap}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_load [expr {(1.8 + $port_channel) * $port_wire_cap}] [get_ports {core_rst_n fab_rst_n scan_en scan_in*}]
+set_load [expr {(43.1 + $port_channel) * $port_wire_cap + $port_buffer_pin}] [get_ports out_*]
+set_load [expr {max(5.0, (14.7 + $port_channel) * $port_wire_cap + $port_buffer_pin)}] [get_ports wr_ready]
+set_load 5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
