@@ -149,6 +149,66 @@ foreach stream {0 1 2 3} {
 set far_row [lmap check $checks {shown [worst [dict get $far [lindex $check 0]/[lindex $check 2]]]}]
 puts [format "%-11s  %-20s %-20s %-20s %-20s" "far pair" {*}$far_row]
 
+# Segments across the partition edge
+# E2 and E7 sit in the spine, E3 and E6 in the bank's copy and E8 in the
+# stream's copy. A segment without a timed path has already failed above.
+set crossings {into {E2-E3 E7-E8} out {E6-E7}}
+set edge_checks {}
+set edge_columns {}
+foreach direction {into out} {
+  foreach check $checks {
+    lappend edge_checks [list $direction {*}$check]
+    lappend edge_columns "$direction [lindex $check 0] [lindex $check 2]"
+  }
+}
+set edge_format "%-6s %-4s %-3s  %-14s %-14s %-14s %-14s %-12s %-12s %-12s %-12s"
+puts "stream and bank pairs across the partition edge: into at E2-E3 and E7-E8, out at E6-E7, far pair rows marked far"
+puts [format $edge_format stream bank "" {*}$edge_columns]
+set far_edge [dict create]
+foreach stream {0 1 2 3} {
+  foreach bank {0 1 2 3} {
+    set cells {}
+    foreach check $edge_checks {
+      lassign $check direction label delay corner
+      set slack ""
+      set where ""
+      foreach {stage from to} [pair_stages $stream $bank] {
+        if {$stage ni [dict get $crossings $direction]} {
+          continue
+        }
+        set value [group_slack $from $to $delay $corner]
+        if {$value ne "" && ($slack eq "" || $value < $slack)} {
+          set slack $value
+          set where $stage
+        }
+      }
+      if {$slack eq ""} {
+        lappend cells -
+        continue
+      }
+      lappend cells [expr {$direction eq "into" ? [format "%.1f %s" $slack $where] : [format "%.1f" $slack]}]
+      if {$bank >= 2 && (![dict exists $far_edge $check] || $slack < [lindex [dict get $far_edge $check] 0])} {
+        dict set far_edge $check [list $slack $where]
+      }
+      if {$slack < 0} {
+        lappend failures [format "stream %d bank %d %s the partition %s %s %.1f ps at %s" \
+          $stream $bank [expr {$direction eq "into" ? "into" : "out of"}] $label $corner $slack $where]
+      }
+    }
+    puts [format $edge_format $stream $bank [expr {$bank >= 2 ? "far" : ""}] {*}$cells]
+  }
+}
+set far_cells {}
+foreach check $edge_checks {
+  if {![dict exists $far_edge $check]} {
+    lappend far_cells -
+    continue
+  }
+  lassign [dict get $far_edge $check] slack where
+  lappend far_cells [expr {[lindex $check 0] eq "into" ? [format "%.1f %s" $slack $where] : [format "%.1f" $slack]}]
+}
+puts [format "%-15s  %-14s %-14s %-14s %-14s %-12s %-12s %-12s %-12s" "far pair" {*}$far_cells]
+
 # The whole slice
 foreach check $checks {
   lassign $check label delay corner
