@@ -248,7 +248,7 @@ The index ports go straight into capture registers, and the outputs leave regist
 Partition port budgets
 ----------------------
 
-Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, except ``pool_valid``, which steers the spine's capture of all 768 data bits and keeps 310 ps, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
+Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, except ``pool_valid``, which steers the spine's capture of all 768 data bits and keeps 275 ps, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
 
 The table below sets each budget beside the slack that flat timing across both levels reads through each copy's pins, and ``make budget-table RUN=NAME`` regenerates it from the build's final netlists and parasitics. Setup through ``scan_in`` is not constrained in the ``func`` mode, because the slice's SDC cuts the setup check from its ``scan_in`` ports, and scan shift is timed in the ``shift`` mode. ``csr_addr[3:2]`` are held at 0 by the spine's register file, and the ``csr_wdata`` bits that ECCINJ does not have are not read, so those bits have no timed path.
 

@@ -1083,7 +1083,7 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - output register and port wire, the consumer takes 470 ps
      - 441 ps budget
 
-The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register, so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 188 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register and missed the spine's 561 ps by up to 28 ps, while the partition kept at least 48 ps of its 350 ps. ``pool_valid`` now has 310 ps inside the partition and 601 ps in the spine.
+The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register, so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 149 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register. Counted from the clock arrival that the partition's budgets use, the spine missed its 561 ps on ``pool_valid`` in every copy, by up to 66 ps, while the partition kept at least 87 ps of its 350 ps. ``pool_valid`` now has 275 ps inside the partition and 636 ps in the spine.
 
 Flat timing of runs part-9 and top-7 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 

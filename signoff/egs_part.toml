@@ -33,7 +33,7 @@ input_ns = [0.0, 0.350]
 [[timing.port]]
 name = ["pool_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.601]
+output_ns = [0.0, 0.636]
 
 # shown set, straight from the set registers through the set-select mux
 [[timing.port]]

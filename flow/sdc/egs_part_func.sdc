@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0 $registered_outputs
 # The shown set leaves the set registers through the set-select mux, with no port register, and the select fans
 # out to 768 muxes. The spine needs about 420 ps for the south pair: the first mux level, up to 240 um of repeated
 # wire across the centre, the second level and the capture register beside the north pair. In the routed top of
-# run clean-6 the spine kept at least 188 ps of its share on these bits in every copy, so the partition keeps
+# run clean-6 the spine kept at least 149 ps of its share on these bits in every copy, so the partition keeps
 # 350 ps after its clock and the spine 561 ps.
 set pool_outputs [get_ports {pool_data* pool_bag* pool_error}]
 set_output_delay {*}$outside -max [expr {$core_period - 30 - 350}] $pool_outputs
@@ -66,16 +66,16 @@ set_output_delay {*}$outside -min 0 $pool_outputs
 
 # Pool valid
 # pool_valid comes from the set-full registers through two gates, but in the spine it steers the capture of all
-# 768 data bits. In the routed top of run clean-6 it took up to 579 ps from u_part1's pin to the capture register
-# and missed the spine's 561 ps by up to 28 ps, while the partition kept at least 48 ps of its 350 ps, so the
-# partition keeps 310 ps and the spine 601 ps.
-set_output_delay {*}$outside -max [expr {$core_period - 30 - 310}] [get_ports pool_valid]
+# 768 data bits. In the routed top of run clean-6 it took up to 579 ps from u_part1's pin to the capture register,
+# and the spine missed its 561 ps in every copy, by up to 66 ps, while the partition kept at least 87 ps of its
+# 350 ps. The partition therefore keeps 275 ps and the spine 636 ps.
+set_output_delay {*}$outside -max [expr {$core_period - 30 - 275}] [get_ports pool_valid]
 set_output_delay {*}$outside -min 0 [get_ports pool_valid]
 
 # Pool grant
 # pool_grant leaves the grant register beside the north pair's pool ports and reaches a south pin after about
 # 60 ps of clock to output and up to 280 um of repeated wire. The routed top of run clean-6 delivered it with at
-# least 39 ps to spare in every copy, so the spine gets 350 ps. The partition keeps 561 ps to clear the full flag
-# and steer the E10 set select across its 768-bit fanout.
+# least 77 ps to spare in every copy, so the spine gets 350 ps. The partition keeps 561 ps to clear the full flag
+# and steer the E10 set select across its 768-bit fanout, and kept at least 16 ps of them in every copy.
 set_input_delay {*}$outside -max 350 [get_ports pool_grant]
 set_input_delay {*}$outside -min 0 [get_ports pool_grant]
