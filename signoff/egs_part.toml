@@ -35,11 +35,33 @@ name = ["pool_valid"]
 modes = ["func"]
 output_ns = [0.0, 0.636]
 
-# shown set, straight from the set registers through the set-select mux
+# shown set, straight from the set registers through the set-select mux, held 40 ps
 [[timing.port]]
 name = ["pool_data", "pool_bag", "pool_error"]
 modes = ["func"]
-output_ns = [0.0, 0.561]
+output_ns = [-0.040, 0.561]
+
+# registered, with more than half the period for the spine
+[[timing.port]]
+name = ["req_wdata"]
+modes = ["func"]
+input_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = ["csr_addr"]
+modes = ["func"]
+input_ns = [0.0, 0.486]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.651]
+
+# registered read outputs, held 40 ps for the spine's later capture clock
+[[timing.port]]
+name = ["rd_row", "rd_uncorrectable", "pool_filled"]
+modes = ["func"]
+output_ns = [-0.040, 0.4705]
 
 # every other port meets a register inside, so each side has half the period
 [[timing.port]]

@@ -47,12 +47,34 @@ set outside [at_mean_arrival core_clk]
 # the E2 relay at the spine centre. Every copy has its centre end at the spine centre, so the distance is the
 # same in all four placements.
 set half_period [expr {$core_period / 2}]
-set registered_inputs [get_ports {core_rst_n req_* lane_* csr_valid csr_write csr_addr* csr_wdata* scan_en scan_in*}]
-set registered_outputs [get_ports {rd_* pool_filled csr_rdata* scan_out*}]
+set registered_inputs [get_ports {core_rst_n req_valid req_write req_row* lane_* csr_valid csr_write csr_wdata* scan_en scan_in*}]
+set registered_outputs [get_ports {csr_rdata*}]
 set_input_delay {*}$outside -max $half_period $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max $half_period $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
+
+# Registered ports whose spine side needs more
+# In the routed top of run clean-6 the write data reached the north copies' req_wdata pins up to 50 ps after
+# the spine's half period, and csr_addr reached u_part3 0.3 ps after it, while the partition kept at least
+# 119 and 39 ps of its half, so the partition keeps 355 ps of req_wdata and 425 ps of csr_addr. A scan_out
+# pin is 75 to 164 ps further from the next chain segment's SI pin than the spine's half period allows in the
+# func mode, with at least 195 ps spare inside the partition, so the partition keeps 260 ps of it.
+set_input_delay {*}$outside -max [expr {$core_period - 30 - 355}] [get_ports req_wdata*]
+set_input_delay {*}$outside -min 0 [get_ports req_wdata*]
+set_input_delay {*}$outside -max [expr {$core_period - 30 - 425}] [get_ports csr_addr*]
+set_input_delay {*}$outside -min 0 [get_ports csr_addr*]
+set_output_delay {*}$outside -max [expr {$core_period - 30 - 260}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Hold at the read and pool outputs
+# The spine's capture registers for rd_, pool_filled and the shown set are clocked up to 37 ps after the
+# partition's mean arrival (the north copies in run clean-6), so a -min of 0 left the spine's side of hold
+# negative and relied on the partition's clock to output. The partition kept at least 59 ps of hold at FF on
+# these ports, so it now holds them 40 ps after its clock.
+set read_outputs [get_ports {rd_* pool_filled}]
+set_output_delay {*}$outside -max $half_period $read_outputs
+set_output_delay {*}$outside -min -40 $read_outputs
 
 # Pool outputs
 # The shown set leaves the set registers through the set-select mux, with no port register, and the select fans
@@ -62,7 +84,7 @@ set_output_delay {*}$outside -min 0 $registered_outputs
 # 350 ps after its clock and the spine 561 ps.
 set pool_outputs [get_ports {pool_data* pool_bag* pool_error}]
 set_output_delay {*}$outside -max [expr {$core_period - 30 - 350}] $pool_outputs
-set_output_delay {*}$outside -min 0 $pool_outputs
+set_output_delay {*}$outside -min -40 $pool_outputs
 
 # Pool valid
 # pool_valid comes from the set-full registers through two gates, but in the spine it steers the capture of all
