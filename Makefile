@@ -627,7 +627,8 @@ budget-table-fault:
 	$(call expect_fail,budget-table-fault,$(OWN)/fault/budget_table.log,\
 	  python3 scripts/budget_table.py --func $(OWN)/fault/budget_func.csv --shift $(BUDGET)/budget_shift.csv \
 	  --run fault --out $(OWN)/fault/budget_table.rst,\
-	  "budget of pool_grant has no slack row" "setup slack 'INF' is not a number")
+	  "budget of pool_grant has no slack row" "setup slack 'INF' is not a number" \
+	  "without the arrival at the copy's edge")
 
 # Channels, the spine, E2 against the crossbar band and top M6 straps
 check-channels:
@@ -747,8 +748,20 @@ HANDOFF_FILES := $(TOP)/6_final.gds:egs_top.gds $(PART)/6_final.gds:egs_part.gds
 	$(foreach corner,ss tt ff,$(PART)/views/egs_part_$(corner).lib:egs_part_$(corner).lib \
 	  $(PART)/views/egs_part_$(corner)_early.lib:egs_part_$(corner)_early.lib) \
 	$(TOP)/6_final.v:egs_top.v $(PART)/6_final.v:egs_part.v \
-	$(foreach level,egs_top egs_part,$(foreach corner,ss tt ff,$(BUILD)/$(level)/6_final_$(corner).spef:$(level)_$(corner).spef)) \
-	$(foreach level,egs_top egs_part,$(foreach mode,func shift,flow/sdc/$(level)_$(mode).sdc:$(level)_$(mode).sdc))
+	$(foreach level,egs_top egs_part,$(foreach corner,ss tt ff,$(BUILD)/$(level)/6_final_$(corner).spef:$(level)_$(corner).spef))
+
+# Delivered SDCs
+# The flow's SDCs take their port reference from the sign-off command's
+# at_mean_arrival, which the chip's tools do not have. Each level, mode and
+# corner gets a session on the final netlist and parasitics that records the
+# register the procedure picks, and scripts/handoff_sdc.py writes the SDC
+# with that pin: one a level and mode, or one a corner where corners differ.
+HANDOFF_SDC_WORK := $(BUILD)/handoff_sdc
+
+# $(call level_session,LEVEL,CORNER,NETLIST,SPEF,PART_LIB): env of one level's
+# session at one corner, the top with the partition's timing view
+LEVEL_TIMING := sta -threads 2 -no_init -no_splash -exit scripts/level_timing.tcl
+level_session = env LEVEL=$(1) CORNER=$(2) NETLIST=$(3) SPEF=$(4) $$(test $(1) = egs_part || echo PART_LIB=$(strip $(5)))
 
 handoff:
 	@missing=""; for pair in $(HANDOFF_FILES) $(TOP)/6_final.odb:; do \
@@ -757,7 +770,7 @@ handoff:
 	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit to record"; exit 1; }; \
 	tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo dirty); \
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	rm -rf $(HANDOFF) $(HANDOFF_SDC_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_SDC_WORK) && \
 	for pair in $(HANDOFF_FILES); do cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; done && \
 	env TOP_NETLIST=$(HANDOFF)/egs_top.v PART_NETLIST=$(HANDOFF)/egs_part.v OUT=$(HANDOFF)/egs_top_flat.v \
 	  yosys -q -c scripts/flat_netlist.tcl > $(BUILD)/handoff_flat.log 2>&1 \
@@ -765,37 +778,92 @@ handoff:
 	env ODB=$(TOP)/6_final.odb OUT=$(HANDOFF)/egs_top.lef $(OPENROAD) scripts/write_lef.tcl > $(BUILD)/handoff_lef.log 2>&1 \
 	  && grep -q "^MACRO egs_top" $(HANDOFF)/egs_top.lef \
 	  || { echo "handoff: abstract of egs_top failed"; tail -5 $(BUILD)/handoff_lef.log; rm -rf $(HANDOFF); exit 1; }; \
+	for corner in ss tt ff; do for level in egs_part egs_top; do for mode in func shift; do \
+	    $(call level_session,$$level,$$corner,$(BUILD)/$$level/6_final.v,$(BUILD)/$$level/6_final_$$corner.spef,\
+	      $(PART)/views/egs_part_$$corner.lib) SDC=flow/sdc/$${level}_$$mode.sdc \
+	      WORK=$(HANDOFF_SDC_WORK) PINS=$(HANDOFF_SDC_WORK)/$${level}_$${mode}_$$corner.pins \
+	      $(LEVEL_TIMING) > $(HANDOFF_SDC_WORK)/$${level}_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; done; done; \
+	for level in egs_part egs_top; do for mode in func shift; do \
+	  python3 scripts/handoff_sdc.py --sdc flow/sdc/$${level}_$$mode.sdc --pins $(HANDOFF_SDC_WORK)/$${level}_$${mode}_CORNER.pins \
+	    --out $(HANDOFF) --commit $$(git rev-parse --short $$commit) --tree $$tree \
+	    || { echo "handoff: SDC of $$level $$mode failed"; grep -h -E "^(FAIL|Error)" $(HANDOFF_SDC_WORK)/*.log; rm -rf $(HANDOFF); exit 1; }; \
+	done; done; \
 	cd $(HANDOFF) && { echo "# Raichur-EGS hand-off views and their SHA-256"; \
 	  echo "# commit $$commit, tree $$tree"; sha256sum $$(ls | grep -vx MANIFEST.txt); } > MANIFEST.txt && \
 	echo "handoff: $$(ls | wc -l) files in $(HANDOFF), commit $$commit, tree $$tree"
 
 # Flat timing on the hand-off files themselves, both modes, after a check of
-# their sums against the manifest, and the GDS held to the frozen outline
+# their sums against the manifest, and the GDS held to the frozen outline.
+# Each delivered SDC must give every endpoint of its level the slack that the
+# flow's SDC gives on the same netlist and parasitics, at every corner.
 .PHONY: handoff-timing handoff-timing-fault
 HANDOFF_TIMING := $(BUILD)/handoff_timing
 FROZEN_OUTLINE := 368.928 428.220
 HANDOFF_FLAT_ENV = TOP_NETLIST=$(HANDOFF)/egs_top.v PART_NETLIST=$(HANDOFF)/egs_part.v CLOCK_TREE=1 \
-	TOP_SPEF=$(HANDOFF)/egs_top PART_SPEF=$(HANDOFF)/egs_part SDC_DIR=$(HANDOFF) FLAT_WORK=$(HANDOFF_TIMING)/flat
+	TOP_SPEF=$(HANDOFF)/egs_top PART_SPEF=$(HANDOFF)/egs_part SDC_DIR=$(HANDOFF)
+LEVELS_WORK := $(HANDOFF_TIMING)/levels
+
+# $(call delivered_sdc,LEVEL,MODE,CORNER): the corner's own SDC, else the level and mode's
+delivered_sdc = $$(test -f $(HANDOFF)/$(1)_$(2)_$(3).sdc && echo $(HANDOFF)/$(1)_$(2)_$(3).sdc || echo $(HANDOFF)/$(1)_$(2).sdc)
 
 handoff-timing:
 	@test -f $(HANDOFF)/MANIFEST.txt || { echo "handoff-timing: no hand-off, run make handoff first"; exit 1; }
-	@mkdir -p $(HANDOFF_TIMING)
+	@mkdir -p $(HANDOFF_TIMING) $(LEVELS_WORK)
 	cd $(HANDOFF) && grep -v "^#" MANIFEST.txt | sha256sum -c --quiet --strict -
 	$(LAYOUT_PYTHON) scripts/gds_outline.py $(HANDOFF)/egs_top.gds --limits signoff/egs_top.limits.toml \
 	  --outline $(FROZEN_OUTLINE)
+	@status=0; for level in egs_part egs_top; do for mode in func shift; do for corner in ss tt ff; do \
+	  item=$${level}_$${mode}_$$corner; rm -f $(LEVELS_WORK)/$$item.*; \
+	  $(call level_session,$$level,$$corner,$(HANDOFF)/$$level.v,$(HANDOFF)/$${level}_$$corner.spef,$(HANDOFF)/egs_part_$$corner.lib) SDC=flow/sdc/$${level}_$$mode.sdc \
+	    WORK=$(LEVELS_WORK) SLACK=$(LEVELS_WORK)/$$item.flow \
+	    $(LEVEL_TIMING) > $(LEVELS_WORK)/$$item.flow.log 2>&1 & \
+	  $(call level_session,$$level,$$corner,$(HANDOFF)/$$level.v,$(HANDOFF)/$${level}_$$corner.spef,$(HANDOFF)/egs_part_$$corner.lib) SDC=$(call delivered_sdc,$${level},$${mode},$${corner}) \
+	    DELIVERED=1 WORK=$(LEVELS_WORK) SLACK=$(LEVELS_WORK)/$$item.delivered \
+	    $(LEVEL_TIMING) > $(LEVELS_WORK)/$$item.delivered.log 2>&1; \
+	  wait; grep -h -E "^(FAIL|Error)" $(LEVELS_WORK)/$$item.*.log; \
+	  python3 scripts/slack_compare.py $(LEVELS_WORK)/$$item.flow $(LEVELS_WORK)/$$item.delivered \
+	    --label "$$level $$mode $$corner, $$(basename $(call delivered_sdc,$${level},$${mode},$${corner}))" || status=1; \
+	done; done; done; exit $$status
 	@status=0; for mode in func shift; do \
-	  log=$(HANDOFF_TIMING)/flat_$$mode.log; \
-	  env $(HANDOFF_FLAT_ENV) MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|slew|FAIL|flat)" $$log || tail -5 $$log; \
+	  if [ -f $(HANDOFF)/egs_top_$$mode.sdc ]; then corners=both; else corners="ss ff"; fi; \
+	  for corner in $$corners; do \
+	    log=$(HANDOFF_TIMING)/flat_$${mode}_$$corner.log; \
+	    env $(HANDOFF_FLAT_ENV) FLAT_WORK=$(HANDOFF_TIMING)/flat_$$corner MODE=$$mode $$(test $$corner = both || echo CORNER=$$corner) \
+	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Flat|port|parasitics|stream|[0-3] |far|whole|slew|FAIL|flat)" $$log || tail -5 $$log; \
+	  done; \
 	done; \
-	cd $(HANDOFF) && grep -E "egs_top.v|egs_part.v|_(ss|ff).spef|egs_top_(func|shift).sdc|egs_top.gds" MANIFEST.txt; \
+	cd $(HANDOFF) && grep -E "egs_top.v|egs_part.v|_(ss|ff).spef|egs_(top|part)_(func|shift)(_(ss|tt|ff))?.sdc|egs_top.gds" MANIFEST.txt; \
 	exit $$status
 
-# The outline check must refuse a GDS outline larger than the frozen one
+# The outline check must refuse a GDS outline larger than the frozen one. The
+# comparison must refuse a delivered SDC whose core_clk ports count from
+# another register of the output stream's capture bank, and one that names a
+# pin that does not exist.
+HANDOFF_FAULT := $(HANDOFF_TIMING)/fault
+FAULT_SDC := $(call delivered_sdc,egs_top,func,ss)
+FAULT_ENV = $(call level_session,egs_top,ss,$(HANDOFF)/egs_top.v,$(HANDOFF)/egs_top_ss.spef,$(HANDOFF)/egs_part_ss.lib) \
+	WORK=$(HANDOFF_FAULT)
+
 handoff-timing-fault:
 	$(call expect_fail,handoff-timing-fault,$(HANDOFF_TIMING)/outline_fault.log,\
 	  $(LAYOUT_PYTHON) scripts/gds_outline.py $(HANDOFF)/egs_top.gds --limits signoff/egs_top.limits.toml \
 	  --outline 368.928 400.0,"exceeds the frozen")
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	$(FAULT_ENV) SDC=flow/sdc/egs_top_func.sdc SLACK=$(HANDOFF_FAULT)/flow $(LEVEL_TIMING) > $(HANDOFF_FAULT)/flow.log 2>&1
+	sed 's|^set core_outside \[get_pins {.*}\]|set core_outside [get_pins {u_pool_output.capture_data[0]$$_DFF_P_/CLK}]|' \
+	  $(FAULT_SDC) > $(HANDOFF_FAULT)/moved.sdc
+	! cmp -s $(FAULT_SDC) $(HANDOFF_FAULT)/moved.sdc
+	$(call expect_fail,handoff-timing-fault,$(HANDOFF_FAULT)/moved.log,\
+	  { $(FAULT_ENV) SDC=$(HANDOFF_FAULT)/moved.sdc DELIVERED=1 SLACK=$(HANDOFF_FAULT)/moved $(LEVEL_TIMING); \
+	  python3 scripts/slack_compare.py $(HANDOFF_FAULT)/flow $(HANDOFF_FAULT)/moved; },"items differ")
+	sed 's|^set core_outside \[get_pins {.*}\]|set core_outside [get_pins {u_pool_output.no_such_register/CLK}]|' \
+	  $(FAULT_SDC) > $(HANDOFF_FAULT)/unknown.sdc
+	$(call expect_fail,handoff-timing-fault,$(HANDOFF_FAULT)/unknown.log,\
+	  { $(FAULT_ENV) SDC=$(HANDOFF_FAULT)/unknown.sdc DELIVERED=1 SLACK=$(HANDOFF_FAULT)/unknown $(LEVEL_TIMING); \
+	  python3 scripts/slack_compare.py $(HANDOFF_FAULT)/flow $(HANDOFF_FAULT)/unknown; },\
+	  "FAIL  reading" "No such file")
 
 # Bump feed points of the top's IR analysis, from its power grid
 BUMPS := signoff/egs_top_bumps.toml

@@ -35,7 +35,7 @@ Views
      - ``egs_top_<corner>.spef``, ``egs_part_<corner>.spef``
    * - SDC of each level for the ``func`` and ``shift`` modes
      - chip timing, and the budgets below
-     - ``egs_top_<mode>.sdc``, ``egs_part_<mode>.sdc``
+     - ``egs_top_<mode>_<corner>.sdc``, ``egs_part_<mode>_<corner>.sdc``, with the port reference named (Port timing)
 
 No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of run clean-2 it passed, with no negative slack in either mode, and on the hand-off of run clean-6 (commit ece5113, tree clean) it passed with no negative slack and no slew or capacitance violator in either mode.
 
@@ -241,14 +241,14 @@ The table below gives the mean arrival, and how far the port registers lie from 
      - 42.4
      - at most 1.0 (limit 100)
 
-The SDCs take this reference from a procedure of the sign-off command (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), so they read only where that command is installed, and a chip flow that reads them elsewhere must give the same reference. It is the clock pin of the spine register whose latency, taken midway between its early and late arrival, is nearest the mean of all the spine's registers. The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers, and flat timing across both levels leaves them out in the same way, so each port path carries the same budget there. Sign-off loads one corner per session, so it may choose a different register at each corner. Before the clock tree is built, the delays count from the ideal clock edge. In run top-4 at FF a mean over the registers of both levels chose a register 21 ps earlier, and the index inputs' hold read 21 ps worse with it.
+The delivered SDCs name this reference as a register clock pin (``-clock core_clk -reference_pin`` with that pin), so they load in a plain OpenSTA or OpenROAD session with nothing else sourced. The flow's own SDCs take the reference from a procedure of the sign-off command (``at_mean_arrival``), and ``make handoff`` resolves it as sign-off does: on the final netlist with the extracted parasitics and propagated clocks of each corner, the top with the partition's timing view of that corner. The reference is the clock pin of the spine register whose latency, taken midway between its early and late arrival, is nearest the mean of all the spine's registers. The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers, and flat timing across both levels leaves them out in the same way, so each port path carries the same budget there. The nearest register can differ between corners, so each level and mode is delivered as one SDC per corner (``egs_top_func_ss.sdc``, for example), and a chip session must read the SDC of its own corner. A delivered SDC keeps the flow's text and comments, and its header names the chosen pin with its latency and the mean. ``make handoff-timing`` reads each delivered SDC in a session that has not loaded the procedure, and requires every endpoint's worst setup and hold slack to equal the slack that the flow's SDC gives on the same netlist and parasitics, at SS, TT and FF in both modes. Sign-off extracts the parasitics again and can pick another register, within a fraction of a picosecond of the delivered reference's latency. Before the clock tree is built, the flow's SDCs count the delays from the ideal clock edge. In run top-4 at FF a mean over the registers of both levels chose a register 21 ps earlier, and the index inputs' hold read 21 ps worse with it.
 
 The index ports go straight into capture registers, and the outputs leave registers (``wr_ready`` through one AND gate), so the port paths stay short and sit at the south and north ends of the spine. Every path between the two clocks ends in a two-flop synchronizer or in held AHB data, and the SDCs bound these paths to one core period without clock latency and drop their hold check.
 
 Partition port budgets
 ----------------------
 
-Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, except ``pool_valid``, which steers the spine's capture of all 768 data bits and keeps 275 ps, and ``pool_grant`` arrives 350 ps after the clock. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
+Each partition is closed alone against budgets at its ports, and the same budgets must hold in all four placements (Floorplan). Like the slice's own, they count from the mean clock arrival at the registers. Every port but the shown pool set and ``pool_grant`` meets a register just inside the partition, so each side gets half the period. Where the routed top of run clean-6 showed that the spine needed more than its half, the partition keeps less: 355 ps of ``req_wdata``, 425 ps of ``csr_addr`` and, in the ``func`` mode, 260 ps of ``scan_out``. The shown set leaves the set registers through the set-select mux and keeps 350 ps inside the partition, except ``pool_valid``, which steers the spine's capture of all 768 data bits and keeps 275 ps, and ``pool_grant`` arrives 350 ps after the clock. The read outputs, ``pool_filled`` and the shown set's data, tag and error bits are held 40 ps after the partition's clock (``-min -40``), because the spine captures them up to 37 ps after the partition's mean arrival. In the ``shift`` mode every port gets half of 10 ns each way. The derivation is in the plan, Partition port budgets, and sign-off holds the partition's SDC to these budgets.
 
 The table below sets each budget beside the slack that flat timing across both levels reads through each copy's pins, and ``make budget-table RUN=NAME`` regenerates it from the build's final netlists and parasitics. Setup through ``scan_in`` is not constrained in the ``func`` mode, because the slice's SDC cuts the setup check from its ``scan_in`` ports, and scan shift is timed in the ``shift`` mode. ``csr_addr[3:2]`` are held at 0 by the spine's register file, and the ``csr_wdata`` bits that ECCINJ does not have are not read, so those bits have no timed path.
 
@@ -363,6 +363,5 @@ Open items
 - Release 1.1 delivers the hand-off of run clean-6, and release 1.0 delivered the views of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, whose views carry no slew limit on their inputs, and whose flat netlist reads 389 slew violators at SS on the nets that cross the partition edge. The hand-off of run clean-6 (commit ece5113; both levels signed off, every own check passed) has the input slew limit, a partition buffer next to every port and no flat slew violator.
 - In the views of runs up to clean-4b, the output transition tables lump the partition's wire from each output driver to its port into the pin capacitance: 182 of the 1,080 output ports had their driver more than 50 um inside (up to 118 um), and on six top nets that such outputs drive, flat timing read up to 355 ps of slew at SS where the top's timing with the views read about half (run clean-4b). The partition of commit ece5113 puts a buffer next to every port (Partition port budgets).
 - The SRAM views are typical only and the macros have no layout (Views).
-- The SDCs need the sign-off command's ``at_mean_arrival`` procedure (Port timing).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
 - Sign-off DRC ran on sampled windows (319 of 1,591 on the top and 63 of 315 on the partition in run clean-2), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.

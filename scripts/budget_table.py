@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Partition port budgets beside the flat slack of every copy, as a reStructuredText table."""
+"""Partition port budgets beside the flat slack of every copy, and the split of that slack at the copy's edge,
+as reStructuredText tables."""
 
 import argparse
 import ast
@@ -14,7 +15,9 @@ import tomllib
 MODES = ("func", "shift")
 COPIES = {"u_part0": "R0", "u_part1": "MY", "u_part2": "MX", "u_part3": "R180"}
 HEADER = ["group", "direction", "mode", "copy", "orientation", "bits", "setup_ss_ps", "setup_startpoint",
-          "setup_endpoint", "hold_ff_ps", "hold_startpoint", "hold_endpoint", "untimed_bits", "note"]
+          "setup_endpoint", "setup_edge_pin", "setup_edge_ps", "hold_ff_ps", "hold_startpoint", "hold_endpoint",
+          "hold_edge_pin", "hold_edge_ps", "reference_ss_ps", "reference_ff_ps", "untimed_bits", "note"]
+CHECKS = {"setup": "setup_ss_ps", "hold": "hold_ff_ps"}
 WORDS = ("unconstrained", "not timed")
 NUMBER = re.compile(r"-?\d+(\.\d+)?")
 DELAY_COMMANDS = {"set_input_delay": "in", "set_output_delay": "out"}
@@ -51,8 +54,11 @@ def read_slack(path, mode):
             if fields["direction"] not in ("in", "out") or not fields["bits"].isdigit():
                 problem(f"{where}: direction '{fields['direction']}' or bit count '{fields['bits']}' not understood")
                 continue
-            for check in ("setup", "hold"):
-                value = fields[f"{check}_{'ss' if check == 'setup' else 'ff'}_ps"]
+            for key in ("reference_ss_ps", "reference_ff_ps"):
+                if not NUMBER.fullmatch(fields[key]):
+                    problem(f"{where}: clock reference {key} '{fields[key]}' is not a number")
+            for check, key in CHECKS.items():
+                value = fields[key]
                 if value in WORDS:
                     if value == "not timed" and not fields["note"]:
                         problem(f"{where}: {check} is not timed, without a reason")
@@ -62,6 +68,9 @@ def read_slack(path, mode):
                     continue
                 if not fields[f"{check}_endpoint"]:
                     problem(f"{where}: {check} slack {value} without an endpoint")
+                if not fields[f"{check}_edge_pin"] or not NUMBER.fullmatch(fields[f"{check}_edge_ps"]):
+                    problem(f"{where}: {check} slack {value} without the arrival at the copy's edge "
+                            f"('{fields[f'{check}_edge_ps']}' at '{fields[f'{check}_edge_pin']}')")
             group = groups.setdefault(fields["group"], {"direction": fields["direction"], "copies": {}})
             if group["direction"] != fields["direction"]:
                 problem(f"{where}: {fields['group']} is both an input and an output")
@@ -128,11 +137,13 @@ def port_patterns(text, variables, where):
 
 
 def read_sdc(path):
-    """The SDC's port delays as a list of (direction, side, ps, as written, ports, comment), its period and clocks."""
+    """The SDC's port delays as a list of (direction, side, ps, as written, ports, comment), its period, clocks
+    and clock uncertainty by check."""
     variables = {}
     delays = []
     clocks = []
     period = None
+    uncertainty = {}
     comment = []
     in_comment = False
     lines = pathlib.Path(path).read_text().splitlines()
@@ -172,6 +183,10 @@ def read_sdc(path):
                 period = evaluate(found.group(1), variables, where)[0]
                 clocks += found.group(2).split()
                 continue
+            found = re.match(r"set_clock_uncertainty\s+-(setup|hold)\s+(\S+)", line)
+            if found:
+                uncertainty[found.group(1)] = evaluate(found.group(2), variables, where)[0]
+                continue
             found = re.match(r"(set_input_delay|set_output_delay)\s+(.*)", line)
             if found:
                 command, rest = found.groups()
@@ -189,7 +204,10 @@ def read_sdc(path):
         problem(f"{path}: no create_clock with a period")
     if not delays:
         problem(f"{path}: no port delay")
-    return delays, period, clocks
+    for check in ("setup", "hold"):
+        if check not in uncertainty:
+            problem(f"{path}: no {check} clock uncertainty")
+    return delays, period, clocks, uncertainty
 
 
 def matches(group, patterns, direction, clocks):
@@ -223,21 +241,56 @@ def derivation(comment, ps, where):
 
 
 def sdc_budgets(path, groups):
-    """Each group's -max delay: {group: (ps, as written, sentence, short form)}."""
-    delays, period, clocks = read_sdc(path)
+    """Each group's -max delay as {group: (ps, as written, sentence, short form)}, its -min delay in ps, the
+    period, the clocks and the clock uncertainty by check."""
+    delays, period, clocks, uncertainty = read_sdc(path)
     budgets = {}
+    minimums = {}
     for name, group in groups.items():
         found = None
         for direction, side, ps, written, ports, comment in delays:
-            if side == "max" and direction == group["direction"] and matches(name, ports, direction, clocks):
+            if direction != group["direction"] or not matches(name, ports, direction, clocks):
+                continue
+            if side == "max":
                 found = (ps, written, comment)
+            else:
+                minimums[name] = ps
         if found is None:
             if name not in clocks:
                 problem(f"{path}: no -max delay for the {group['direction']}put group {name}")
             continue
+        if name not in minimums:
+            problem(f"{path}: no -min delay for the {group['direction']}put group {name}")
         ps, written, comment = found
         budgets[name] = (ps, written, *derivation(comment, ps, f"{path}, {name}"))
-    return budgets, period, clocks
+    return budgets, period, clocks, minimums, uncertainty
+
+
+def split(row, direction, budget, minimum, period, uncertainty):
+    """What each side of the copy's edge keeps of its share, as {check: (partition side, spine side)}.
+
+    The shares count from the copy's clock reference as the partition's SDC uses it, the clock arrival at its
+    reference register, late for setup and early for hold. The launching side keeps its share less the path's
+    arrival at the edge after the reference, and the capturing side the rest of the flat slack, so partition
+    side + spine side = flat slack exactly. The setup uncertainty is already out of the shares (partition's =
+    period - uncertainty - spine's), while the capture clock's offset from the reference, the setup or hold
+    time, the hold uncertainty and the clock reconvergence credit all fall on the capturing side. For hold the
+    spine's share is the -min delay.
+    """
+    sides = {}
+    for check, key in CHECKS.items():
+        if not NUMBER.fullmatch(row[key]):
+            continue
+        slack = float(row[key])
+        edge = float(row[f"{check}_edge_ps"])
+        if check == "setup":
+            partition_share = period - uncertainty - budget
+            near = partition_share - edge if direction == "out" else budget - edge
+        else:
+            near = edge + minimum if direction == "out" else edge - minimum
+        far = slack - near
+        sides[check] = (near, far) if direction == "out" else (far, near)
+    return sides
 
 
 def toml_budgets(path, groups, mode, period):
@@ -323,8 +376,12 @@ def main():
     if set(slack["func"]) != set(slack["shift"]):
         problem(f"the modes have different groups: {sorted(set(slack['func']) ^ set(slack['shift']))}")
     budgets = {}
+    minimums = {}
+    uncertainty = {}
+    periods = {}
     for mode in MODES:
-        budgets[mode], period, _ = sdc_budgets(sdcs[mode], slack[mode])
+        budgets[mode], period, _, minimums[mode], uncertainty[mode] = sdc_budgets(sdcs[mode], slack[mode])
+        periods[mode] = period
         floors = toml_budgets(arguments.toml, slack[mode], mode, period)
         for name, floor in floors.items():
             if name in budgets[mode] and budgets[mode][name][0] < floor - 0.05:
@@ -449,6 +506,65 @@ def main():
     if notes:
         lines += [""] + [f"- {note}" for note in notes]
 
+    mode = "func"
+    period = periods[mode]
+    lines += ["",
+              f"Each ``{mode}`` budget splits the {period:g} ps period, less the {uncertainty[mode]['setup']:g} ps "
+              "setup uncertainty, between the partition and the spine. Both shares count, as the partition's own "
+              "timing does, from the clock arrival at the copy's reference register (the one nearest the mean "
+              "clock arrival of its registers), late at SS and early at FF. The worst flat path through a copy's "
+              "pins of the group is divided where it crosses the copy's edge (the partition's driver of an output, "
+              "its first cell on an input, so that the port wire counts to the spine). The side that launches "
+              "keeps its share less the path's arrival there, and the other side the rest of the flat slack, so "
+              "the two add up to the slack of the first table. The capture clock's offset from the reference, "
+              "the setup or hold time and the clock reconvergence credit fall on the capturing side. Each cell "
+              "gives setup at SS on the first line and hold at FF on the second, where the spine's share is the "
+              "-min delay.",
+              "",
+              ".. list-table:: The flat slack split at the copy's edge, partition's side / spine's side (ps)",
+              "   :header-rows: 1",
+              "   :widths: 15 7 10 10 12 12 12 12",
+              "",
+              "   * - group",
+              "     - direction",
+              "     - partition's share (ps)",
+              "     - spine's share (ps)"]
+    lines += [f"     - ``{copy}`` ({orientation})" for copy, orientation in COPIES.items()]
+    thin = []
+    for name in order:
+        if name not in budgets[mode]:
+            continue
+        direction = slack[mode][name]["direction"]
+        budget = budgets[mode][name][0]
+        partition_share = period - uncertainty[mode]["setup"] - budget
+        cells = []
+        for copy in COPIES:
+            row = slack[mode][name]["copies"][copy]
+            sides = split(row, direction, budget, minimums[mode][name], period, uncertainty[mode]["setup"])
+            cell = []
+            for check in CHECKS:
+                if check not in sides:
+                    cell.append(shown(row[CHECKS[check]]))
+                    continue
+                partition_side, spine_side = sides[check]
+                cell.append(f"{partition_side:.1f} / {spine_side:.1f}")
+                for side, value in (("partition", partition_side), ("spine", spine_side)):
+                    if value < 0:
+                        thin.append((name, copy, check, side, value))
+            cells.append(cell)
+        if all(cell == ["not timed"] * 2 for cell in cells):
+            continue
+        lines += [f"   * - ``{name}``",
+                  f"     - {direction}",
+                  f"     - {partition_share:g}",
+                  f"     - {budget:g}"]
+        for cell in cells:
+            lines += [f"     - | {cell[0]}", f"       | {cell[1]}"]
+    if thin:
+        lines += ["", "A side misses its share in these cases:", ""]
+        lines += [f"- ``{name}`` of ``{copy}``, {check}: the {side}'s side {value:.1f} ps"
+                  for name, copy, check, side, value in thin]
+
     lines += ["", "The derivations come from the partition SDC's comments:", ""]
     for sentence, names in quoted.items():
         lines.append(f"- \"{sentence}\" ({', '.join(f'``{name}``' for name in names)})")
@@ -457,6 +573,8 @@ def main():
     print(f"budget_table: {len(order)} groups of run {arguments.run} in {arguments.out}")
     for line in negatives:
         print(f"negative  {line}")
+    for name, copy, check, side, value in thin:
+        print(f"short side  {name} {copy} {check}: {side} side {value:.1f} ps")
     for name, mode, check in sorted(set(unconstrained)):
         print(f"unconstrained  {name} {mode} {check}")
     for name, places in untimed.items():

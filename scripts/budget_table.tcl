@@ -80,6 +80,79 @@ proc boundary_loads {copy pin direction} {
   return $loads
 }
 
+# Leaf pins where a flat path crosses the copy's edge: the driver inside for
+# an output, the loads inside for an input. The wire between the pin and the
+# port counts to the spine.
+proc edge_pins {copy pins direction} {
+  set found [dict create]
+  foreach pin $pins {
+    set net [get_nets -quiet "$copy/[string range [get_full_name $pin] [string length $copy/] end]"]
+    if {$net eq ""} {
+      fail "no net inside [get_full_name $pin]"
+    }
+    set wanted [expr {$direction eq "input" ? "input" : "output"}]
+    foreach leaf [get_pins -quiet -of_objects $net] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq $wanted} {
+        dict set found [get_full_name $leaf] $leaf
+      }
+    }
+  }
+  return $found
+}
+
+# The copy's clock reference: the register that the partition's SDC counts
+# its port delays from (at_mean_arrival over the copy's own registers, the
+# SRAMs left out as in sign-off), and its clock arrival as those delays use
+# it, late for setup and early for hold.
+proc copy_reference {copy} {
+  if {[info commands at_mean_arrival] eq ""} {
+    fail "at_mean_arrival is not loaded, so the copies' clock references are unknown"
+  }
+  rename ::sta::all_registers ::sta::all_registers_every
+  proc ::sta::all_registers {args} [string map [list COPY $copy] {
+    set found {}
+    foreach object [::sta::all_registers_every {*}$args] {
+      if {[string match COPY/* [get_full_name $object]]
+          && [get_property [get_cells -of_objects $object] ref_name] ni {fakeram_256x128 fakeram7_256x32}} {
+        lappend found $object
+      }
+    }
+    return $found
+  }]
+  set failed [catch {at_mean_arrival core_clk} words]
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_every ::sta::all_registers
+  set index [lsearch -exact $words -reference_pin]
+  if {$failed} {
+    fail "no clock reference for $copy: $words"
+  }
+  if {$index < 0} {
+    return [list "the ideal clock edge" 0.0 0.0]
+  }
+  set pin [lindex $words [expr {$index + 1}]]
+  return [list [get_full_name $pin] [clock_arrival $pin ss max] [clock_arrival $pin ff min]]
+}
+
+proc clock_arrival {pin corner side} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock (?:prop|ideal)\)} [$path tag] -> path_corner]
+        && $path_corner eq $corner} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+        set found $arrival
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    fail "no $corner clock arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
 proc timed_slack {value} {
   if {$value eq "INF" || $value eq "-INF"} {
     return 0
@@ -117,11 +190,14 @@ proc classify {copy direction pins} {
   return [list [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "data"}] $untimed]
 }
 
-# Worst path through the pins as {slack startpoint endpoint}, empty where none is constrained
-proc worst_path {pins delay corner} {
+# Worst path through the pins as {slack startpoint endpoint edge_pin arrival},
+# empty where none is constrained. The arrival is the path's own at the leaf
+# pin where it crosses the copy's edge.
+proc worst_path {pins delay corner edges} {
   set ends [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 \
     -endpoint_path_count 1]
   set worst {}
+  set worst_end ""
   foreach end $ends {
     if {[$end is_unconstrained]} {
       continue
@@ -132,9 +208,52 @@ proc worst_path {pins delay corner} {
     }
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+      set worst_end $end
     }
   }
+  if {$worst_end ne ""} {
+    lappend worst {*}[edge_arrival $worst_end $delay $corner $edges]
+  }
   return $worst
+}
+
+# The path's arrival at its edge pin. The path reports no arrival before its
+# end, so the pin's own paths give it: those of the same corner and launching
+# clock pin, the worst slack of them being this path's.
+proc edge_arrival {end delay corner edges} {
+  set path [$end path]
+  set crossing ""
+  foreach pin [$path pins] {
+    if {[dict exists $edges [get_full_name $pin]]} {
+      set crossing $pin
+    }
+  }
+  if {$crossing eq ""} {
+    fail "the worst $delay path to [get_full_name [$end pin]] crosses none of its copy's edge pins"
+  }
+  set launch [expr {[regexp {crpr_pin (\S+)} [$path tag] -> name] ? $name : ""}]
+  get_property $crossing slack_$delay
+  set found {}
+  foreach edge {rise fall} {
+    set paths [[lindex [$crossing vertices] 0] path_iterator $edge $delay]
+    while {[$paths has_next]} {
+      set candidate [$paths next]
+      set tag [$candidate tag]
+      if {![regexp {^\S+ (\S+) } $tag -> path_corner] || $path_corner ne $corner || [string match "*Filter*" $tag]
+          || ($launch ne "" && [string first "crpr_pin $launch " "$tag "] < 0)} {
+        continue
+      }
+      set slack [sta::time_sta_ui [$candidate slack]]
+      if {[string is double -strict $slack] && ($found eq "" || $slack < [lindex $found 0])} {
+        set found [list $slack [sta::time_sta_ui [$candidate arrival]]]
+      }
+    }
+    $paths finish
+  }
+  if {$found eq ""} {
+    fail "no $corner arrival at [get_full_name $crossing] for the worst $delay path to [get_full_name [$end pin]]"
+  }
+  return [list [get_full_name $crossing] [lindex $found 1]]
 }
 
 proc csv_field {value} {
@@ -144,7 +263,16 @@ proc csv_field {value} {
   return $value
 }
 
-# Each group and copy: setup at SS, hold at FF
+# Each copy's clock reference
+set references [dict create]
+foreach copy $copies {
+  lassign [copy_reference $copy] pin late early
+  dict set references $copy [dict create ss $late ff $early]
+  puts [format "clock reference %s: %s, late %.1f ps at SS, early %.1f ps at FF" $copy $pin $late $early]
+}
+
+# Each group and copy: setup at SS, hold at FF, each with the arrival at the
+# copy's edge after the copy's clock reference
 set rows {}
 puts "Port groups of egs_part, $mode mode, worst flat slack (ps): setup at SS, hold at FF"
 puts [format "%-18s %-6s %-8s %-5s %13s %13s  %s" group direction copy orient setup hold note]
@@ -159,8 +287,8 @@ foreach direction {input output} {
         fail "no pins of $copy/$group"
       }
       lassign [classify $copy $direction $pins] kind untimed
-      set setup [list "not timed" "" ""]
-      set hold [list "not timed" "" ""]
+      set setup [list "not timed" "" "" "" ""]
+      set hold [list "not timed" "" "" "" ""]
       set note ""
       switch -glob -- $kind {
         clock {
@@ -170,12 +298,15 @@ foreach direction {input output} {
           set note "$kind by case analysis"
         }
         default {
+          set edges [edge_pins $copy $pins $direction]
           foreach check {setup hold} delay {max min} corner {ss ff} {
-            set worst [worst_path $pins $delay $corner]
+            set worst [worst_path $pins $delay $corner $edges]
             if {$worst eq ""} {
-              set $check [list unconstrained "" ""]
+              set $check [list unconstrained "" "" "" ""]
             } else {
-              set $check [list [format %.1f [lindex $worst 0]] {*}[lrange $worst 1 2]]
+              lassign $worst slack start end edge arrival
+              set $check [list [format %.1f $slack] $start $end $edge \
+                [format %.1f [expr {$arrival - [dict get $references $copy $corner]}]]]
             }
           }
         }
@@ -187,7 +318,8 @@ foreach direction {input output} {
         set note "[llength $untimed] of [llength $pins] bits without a timed path"
       }
       lappend rows [list $group [expr {$direction eq "input" ? "in" : "out"}] $mode $copy $orientation \
-        [llength $pins] {*}$setup {*}$hold [join $untimed " "] $note]
+        [llength $pins] {*}$setup {*}$hold {*}[lmap corner {ss ff} {format %.1f [dict get $references $copy $corner]}] \
+        [join $untimed " "] $note]
       puts [format "%-18s %-6s %-8s %-5s %13s %13s  %s" $group $direction $copy $orientation [lindex $setup 0] \
         [lindex $hold 0] $note]
     }
@@ -199,7 +331,9 @@ if {$parasitic_miss ne ""} {
 }
 
 set channel [open $out.partial w]
-puts $channel "group,direction,mode,copy,orientation,bits,setup_ss_ps,setup_startpoint,setup_endpoint,hold_ff_ps,hold_startpoint,hold_endpoint,untimed_bits,note"
+puts $channel [join {group direction mode copy orientation bits setup_ss_ps setup_startpoint setup_endpoint setup_edge_pin
+  setup_edge_ps hold_ff_ps hold_startpoint hold_endpoint hold_edge_pin hold_edge_ps reference_ss_ps reference_ff_ps
+  untimed_bits note} ,]
 foreach row $rows {
   puts $channel [join [lmap field $row {csv_field $field}] ,]
 }

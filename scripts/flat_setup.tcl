@@ -10,11 +10,27 @@ set mode $::env(MODE)
 # SDC_DIR names a folder of delivered constraints, the hand-off's
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow/sdc"}]
 set sdc $sdc_dir/egs_top_$mode.sdc
+
+# Where the corners chose different reference registers, the hand-off
+# delivers one SDC a corner, and a session reads CORNER alone.
+if {![file exists $sdc] && [file exists $sdc_dir/egs_top_${mode}_ss.sdc]} {
+  if {![info exists ::env(CORNER)]} {
+    puts "FAIL  $sdc_dir holds the top's constraints by corner: set CORNER"
+    exit 1
+  }
+  set sdc $sdc_dir/egs_top_${mode}_$::env(CORNER).sdc
+}
+# One corner alone where CORNER is given, as for a delivered SDC of one corner
+set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {ss ff}}]
+if {[llength $corners] != 1 && [llength $corners] != 2 || [lindex $corners 0] ni {ss ff}} {
+  puts "FAIL  corner [join $corners] is not ss or ff"
+  exit 1
+}
 set spef_top [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
 set spef_part [expr {[info exists ::env(PART_SPEF)] ? $::env(PART_SPEF) : ""}]
 set files [list $::env(TOP_NETLIST) $::env(PART_NETLIST) $sdc]
 if {$spef_top ne "" || $spef_part ne ""} {
-  foreach corner {ss ff} {
+  foreach corner $corners {
     lappend files ${spef_top}_$corner.spef ${spef_part}_$corner.spef
   }
 }
@@ -28,37 +44,14 @@ foreach file $files {
 source flow/kit.tcl
 suppress_msg 1212 1140
 
-# Clock gates
-# The kit's clock gates give their CLK to GCLK fall arc the condition
-# "(ENA) + (!ENA * SE)". With scan_en held at 1 this OpenSTA disables the
-# arc (report_disabled_edges: CLK GCLK constant SE=1), which leaves every
-# register behind a gate unclocked in the shift mode. We read copies of the
-# sequential libraries without that condition, as sign-off does.
-file mkdir $::env(FLAT_WORK)/liberty
-proc ungated_copy {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set gates [regexp -all {cell \(ICG} $text]
-  set removed [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
-  if {$removed != $gates} {
-    puts "FAIL  $file: $removed clock gate conditions removed, for $gates clock gates"
-    exit 1
-  }
-  set copy $::env(FLAT_WORK)/liberty/[file tail $file]
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  return $copy
-}
+source scripts/ungated_liberty.tcl
 
 # Libraries, netlists and parasitics, setup and hold at SS and FF
-set corners {ss ff}
 define_corners {*}$corners
 foreach corner $corners {
   foreach file [concat [cell_libs [string toupper $corner]] $sram_libs] {
     if {[string match *_SEQ_* [file tail $file]]} {
-      set file [ungated_copy $file]
+      set file [ungated_copy $file $::env(FLAT_WORK)/liberty]
     }
     read_liberty -corner $corner $file
   }
@@ -157,7 +150,7 @@ proc ::sta::all_registers {args} {
 }
 set sdc_failed [catch {read_sdc $sdc} message]
 set means {}
-if {!$sdc_failed && $::clock_tree_built} {
+if {!$sdc_failed && $::clock_tree_built && [namespace exists ::clock_arrival]} {
   foreach clock {core_clk fab_clk} {
     dict set means $clock [lmap corner $corners {format %.1f [mean_clock_arrival $clock $corner]}]
   }
@@ -180,6 +173,38 @@ dict for {clock values} $means {
     exit 1
   }
   puts "port reference $clock: $reference, mean of the top's registers [join $values " and "] ps at [join $corners " and "]"
+}
+
+# A delivered SDC names its reference pins itself. They are read back from
+# the constraints as loaded.
+if {![namespace exists ::clock_arrival]} {
+  set written $::env(FLAT_WORK)/constraints_$mode.sdc
+  write_sdc -no_timestamp $written
+  set channel [open $written]
+  set found {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+           $line -> clock pin]} {
+      dict set found $clock $pin 1
+    }
+  }
+  close $channel
+  if {![dict size $found]} {
+    puts "FAIL  $sdc gives no port delay a reference pin"
+    exit 1
+  }
+  dict for {clock pins} $found {
+    if {[dict size $pins] != 1} {
+      puts "FAIL  $clock has [dict size $pins] port references: [join [dict keys $pins] {, }]"
+      exit 1
+    }
+    set reference [lindex [dict keys $pins] 0]
+    if {[lindex [split $reference /] 0] in $copies} {
+      puts "FAIL  the $clock port reference $reference is inside a partition copy"
+      exit 1
+    }
+    puts "port reference $clock: $reference, as delivered in [file tail $sdc]"
+  }
 }
 
 # The partition's constraints are not read here, so its derate on the

@@ -123,6 +123,10 @@ foreach stream {0 1 2 3} {
     set cells {}
     foreach check $checks {
       lassign $check label delay corner
+      if {$corner ni $corners} {
+        lappend cells n/a
+        continue
+      }
       set slack ""
       set where ""
       foreach {stage from to} [pair_stages $stream $bank] {
@@ -146,7 +150,7 @@ foreach stream {0 1 2 3} {
     puts [format "%-6s %-4s  %-20s %-20s %-20s %-20s" $stream $bank {*}$cells]
   }
 }
-set far_row [lmap check $checks {shown [worst [dict get $far [lindex $check 0]/[lindex $check 2]]]}]
+set far_row [lmap check $checks {expr {[lindex $check 2] in $corners ? [shown [worst [dict get $far [lindex $check 0]/[lindex $check 2]]]] : "n/a"}}]
 puts [format "%-11s  %-20s %-20s %-20s %-20s" "far pair" {*}$far_row]
 
 # Segments across the partition edge
@@ -170,6 +174,10 @@ foreach stream {0 1 2 3} {
     set cells {}
     foreach check $edge_checks {
       lassign $check direction label delay corner
+      if {$corner ni $corners} {
+        lappend cells n/a
+        continue
+      }
       set slack ""
       set where ""
       foreach {stage from to} [pair_stages $stream $bank] {
@@ -200,6 +208,10 @@ foreach stream {0 1 2 3} {
 }
 set far_cells {}
 foreach check $edge_checks {
+  if {[lindex $check 3] ni $corners} {
+    lappend far_cells n/a
+    continue
+  }
   if {![dict exists $far_edge $check]} {
     lappend far_cells -
     continue
@@ -212,6 +224,9 @@ puts [format "%-15s  %-14s %-14s %-14s %-14s %-12s %-12s %-12s %-12s" "far pair"
 # The whole slice
 foreach check $checks {
   lassign $check label delay corner
+  if {$corner ni $corners} {
+    continue
+  }
   set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
   set slack [worst [lmap end $ends {sta::time_sta_ui [$end slack]}]]
   puts [format "whole slice %s %s: %s ps" $label $corner [shown $slack]]
@@ -227,7 +242,7 @@ foreach check $checks {
 # had no slew limit before run clean-4. The flat netlist, with both levels'
 # extraction joined, reads every net that crosses the edge whole. Run
 # clean-4 read 233 violators here, 230 of them partition input cells.
-foreach corner {ss ff} {
+foreach corner $corners {
   set file $::env(FLAT_WORK)/electrical_${mode}_$corner.txt
   if {[catch {
     report_check_types -max_slew -max_capacitance -corner $corner -digits 1 > $file.worst

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A budget table CSV with one port group left out and one slack the timer could not give, for the table's own test."""
+"""A budget table CSV with one port group left out, one slack the timer could not give and one arrival at the
+copy's edge missing, for the table's own test."""
 
 import csv
 import sys
@@ -16,9 +17,11 @@ def main():
     if hit is None:
         sys.exit(f"damage_budget_csv: no {damaged_group} row in {source}")
     hit[kept[0].index("setup_ss_ps")] = "INF"
+    hit[kept[0].index("hold_edge_ps")] = ""
     with open(target, "w", newline="") as stream:
         csv.writer(stream).writerows(kept)
-    print(f"{target}: {len(rows) - len(kept)} {group} rows left out, {damaged_group} setup slack INF")
+    print(f"{target}: {len(rows) - len(kept)} {group} rows left out, {damaged_group} setup slack INF "
+          "and no hold arrival at the edge")
 
 
 if __name__ == "__main__":

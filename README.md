@@ -77,7 +77,7 @@ The full sign-off run is
 
 which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults, run clean-4 3 hours 4 minutes. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
 
-`make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built. `make handoff-timing` checks the copies against their manifest, holds the slice GDS to the frozen outline (368.928 x 428.220 um) and runs flat timing on the delivered netlists, SPEF and SDC in both modes.
+`make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built. `make handoff` also writes the delivered SDCs, which name each port reference as a register clock pin, one file a level, mode and corner, so that they load without the sign-off command. `make handoff-timing` checks the copies against their manifest, holds the slice GDS to the frozen outline (368.928 x 428.220 um), requires every endpoint slack of the delivered SDCs to equal that of the flow's SDCs at SS, TT and FF in both modes, and runs flat timing on the delivered netlists, SPEF and SDC in both modes.
 
 | file | contents |
 |---|---|
@@ -89,7 +89,7 @@ which builds both levels to GDS from a clean checkout, with the partition's view
 | `egs_top.v`, `egs_part.v` | final netlists of the top and the partition |
 | `egs_top_flat.v` | both netlists flattened into one module `egs_top` by `scripts/flat_netlist.tcl`, with the cells and SRAMs as black boxes |
 | `egs_top_<corner>.spef`, `egs_part_<corner>.spef` (ss, tt, ff) | parasitics of each level at each corner |
-| `egs_top_<mode>.sdc`, `egs_part_<mode>.sdc` (func, shift) | constraints of each level in both modes |
+| `egs_top_<mode>_<corner>.sdc`, `egs_part_<mode>_<corner>.sdc` (func, shift; ss, tt, ff) | constraints of each level in both modes, by corner, in plain SDC |
 | `MANIFEST.txt` | the SHA-256 of every file, as `sha256sum -c` reads it, with the commit and whether the tree held changes that were not committed |
 
 The top's IR analysis is fed at the assumed bumps, whose points are listed in `signoff/egs_top_bumps.toml`. `make bumps` writes that file again from the top's power grid (`build/egs_top/3_pdn.odb`), and it must be rerun and committed whenever the top's outline or grid changes, because `make bumps-check` in CI fails when the committed file differs from a fresh one.
