@@ -404,7 +404,7 @@ The chains are first cut from a rough placement, before the clock tree exists. I
 Power
 -----
 
-The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end short of the partitions, so they stay off the M6 pins at the spine edge. In run top-7 they end 2.2 um from the copies, and the nearest lies 1.8 um from a partition M6 pin. The floorplan note (Power grid and bumps) tables every strap of both built grids.
+The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Most of a cell's drop inside the partition is the 18 nm M1 and M2 rails between the cell and the nearest M5 strap of its rail, so the partition's M5 pairs stand 2.7 um apart. With 5.4 um, run clean-7 read 1.02% on VDD at a clock buffer 2 um from its strap, against the partition's 1.0%. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end short of the partitions, so they stay off the M6 pins at the spine edge. In run top-7 they end 2.2 um from the copies, and the nearest lies 1.8 um from a partition M6 pin. The floorplan note (Power grid and bumps) tables every strap of both built grids.
 
 The requirements allow 3% static IR drop per rail. Since the drops of the two levels add, the limit is split between them.
 

@@ -10,11 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rows and straps
 # The straps run over the SRAMs, whose obstructions end at M4, and are the
-# partition's supply pins for the top's M7.
+# partition's supply pins for the top's M7. Most of a cell's drop is the
+# 18 nm M1 and M2 rails between the cell and the nearest M5 strap of its
+# rail, so the M5 pairs stand 2.7 um apart: at 5.4 um, run clean-7 read 1.02%
+# on VDD at a clock buffer 2 um from its strap, against the 1.0% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins {M5 M6}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
