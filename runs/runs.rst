@@ -381,6 +381,16 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router, incremental route completed), sampled deck passed
      - 123,773 (with taps)
      - 23,477
+   * - clean-7, clean clone of f78dbe3
+     - ``egs_part``
+     - SIGNOFF FAIL on ``ir`` (VDD 1.0249%, limit 1.0%); stopped in the top's global route
+     - +9.4
+     - 0.0
+     - +13.6 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - not read
+     - not read
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -416,3 +426,4 @@ Records:
 - the partition's port buffers moved to its ports, and the run that found the input side and a long clock wire (``clean_5.rst``)
 - the clean make signoff in which every step passed (``clean_6.rst``)
 - the release runs of both levels on run clean-6's build (``release_1_1.rst``)
+- the clean make signoff with the moved budgets, whose partition missed its IR limit (``clean_7.rst``)
