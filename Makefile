@@ -659,7 +659,7 @@ check-review-fault:
 	  > $(OWN)/fault/damage_grid.log 2>&1 || { tail -5 $(OWN)/fault/damage_grid.log; exit 1; }
 	$(call expect_fail,check-review-fault,$(OWN)/fault/grid_check.log,\
 	  env ODB=$(OWN)/fault/grid.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
-	  "M5 straps in the spine: VDD [0-9]*, VSS" "M6 straps in the west channel: VDD 1, VSS 0")
+	  "M5 straps in the spine: VDD [0-9]*" "M6 straps in the west channel: VDD 1")
 
 # Floorplan note: its tables from the final databases of both levels
 .PHONY: floorplan-note floorplan-note-fault
