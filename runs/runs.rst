@@ -391,6 +391,26 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - not read
      - not read
+   * - clean-8, clean clone of c090f8d
+     - ``egs_part``
+     - SIGNOFF PASS (28 checks)
+     - +5.6
+     - 0.0
+     - +12.8 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 17,147
+     - 23,493
+   * - clean-8
+     - ``egs_top``
+     - SIGNOFF PASS (29 checks); flat timing met in both modes with 0 slew violators; every own check passed after the fault test's quoting fix (c5155af)
+     - +14.1
+     - 0.0
+     - +5.8 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 123,898 (with taps)
+     - 23,944
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -427,3 +447,4 @@ Records:
 - the clean make signoff in which every step passed (``clean_6.rst``)
 - the release runs of both levels on run clean-6's build (``release_1_1.rst``)
 - the clean make signoff with the moved budgets, whose partition missed its IR limit (``clean_7.rst``)
+- the clean make signoff of release 1.2 (``clean_8.rst``)
