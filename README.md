@@ -2,49 +2,51 @@
 
 Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, built in ASAP7 for a 1.0625 GHz core clock. Four 32-bit index streams look up rows of 32 INT8 elements in four SRAM banks with SEC-DED, and the pooling lane of each stream adds its rows, times their multiplicity, into 24-bit bag sums that leave on one 768-bit output stream. The slice is four mirrored bank partitions (`egs_part`, 12 SRAM macros each) around a spine (`egs_top`) that holds the crossbars, the output arbiter, the write stream and an AHB-Lite control port on its own 500 MHz clock.
 
-![egs_top routed: four partitions around the spine, run clean-6](runs/egs_top_route.png)
+![egs_top routed: four partitions around the spine, run clean-8](runs/egs_top_route.png)
 
-Run clean-6, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit ece5113 with an empty `build/`, gave SIGNOFF PASS on `egs_part` (27 checks) and on `egs_top` (28 checks; `lock` is not applicable outside the project's folder, and passes in it), and every step of `make signoff` passed: every own check with its fault test, flat timing in both modes with positive setup and hold slack at SS and FF for all 16 stream and bank pairs, the far pair and the whole slice, the final floorplan check of both levels and `ir-split` ([runs/clean_6.rst](runs/clean_6.rst)). The design is signed off on that build, and `signoff/pending` is empty.
+Run clean-8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c090f8d with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), with flat timing in both modes giving positive setup and hold slack at SS and FF for all 16 stream and bank pairs, for the segments of each pair that cross the partition edge, for the far pair and for the whole slice ([runs/clean_8.rst](runs/clean_8.rst)). Every own check with its fault test passed, the final floorplan check of both levels and `ir-split` too, except the fault test of the new grid-strap count, whose make call broke on a comma in its expected lines; with that fixed (commit c5155af, no stage input changed) it passed on the same build. The design is signed off on that build, and `signoff/pending` is empty.
 
-Flat timing across both levels had found what neither level's sign-off sees: slew on the nets that cross the partition edge (233 violators at SS in run clean-4, 389 in the release build of run clean-2), because the partition's timing views had no slew limit on their inputs and lumped the partition's wire between a port and its buffer into the pin capacitance. Commit 81df610 gives every data input of the views the kit's 320 ps slew limit and adds a slew and capacitance check to flat timing. Commits e37d4ec and ece5113 move every port buffer of the partition next to its port, size the partition's outputs for the top's measured load, and split any long register clock wire after the tree ([runs/clean_5.rst](runs/clean_5.rst)); flat timing of run clean-6 reads no slew violator at any corner or mode.
+Against run clean-6 (release 1.1), every top port now meets its buffer next to the port, sized for a load that the top's SDC derives from where the port's partner sits; the top grid keeps no core strap below M8 in the channels and margins, and the top's floorplan check counts the straps of each rail by layer and region; the partition budgets moved where the routed top showed that a split no longer held; the partition's M5 straps stand 2.7 um apart, after run clean-7 read 1.02% of VDD drop against the partition's 1.0% ([runs/clean_7.rst](runs/clean_7.rst)); the ECO stages print figures of a fresh timer and guard each swap against the current figures; and `make handoff` delivers SDCs that load without the sign-off command.
+
+Flat timing across both levels had found what neither level's sign-off sees: slew on the nets that cross the partition edge (233 violators at SS in run clean-4, 389 in the release build of run clean-2). Commit 81df610 gives every data input of the views the kit's 320 ps slew limit and adds a slew and capacitance check to flat timing, and commits e37d4ec and ece5113 move every port buffer of the partition next to its port ([runs/clean_5.rst](runs/clean_5.rst)). Flat timing of run clean-8 reads no slew violator at any corner or mode.
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure below comes from run clean-6 on commit ece5113 ([runs/clean_6.rst](runs/clean_6.rst), sign-off reports in `build/signoff/<level>/report.json`, figures in `runs/signoff.csv`), unless its row names another run. Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates.
+Every figure below comes from run clean-8 on commit c090f8d ([runs/clean_8.rst](runs/clean_8.rst), sign-off reports in `build/signoff/<level>/report.json`, figures in `runs/signoff.csv`), unless its row names another run. Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 4 lookups per cycle, 136 GB/s | 4.0 lookups per cycle, 136.0 GB/s | sign-off `bench`, both levels |
 | latency, index to lane input | at most 10 cycles, equal for all 16 pairs | 8 cycles for all 16 pairs | sign-off `bench` and `goals` of `egs_top` |
 | bench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 mutants and 14 of 20 in control | 15 and 16 bench items pass; 100% lines and branches; partition 28 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| setup, `func`, SS | no negative slack | partition +5.8 ps, top +22.1 ps | sign-off `slack` |
-| hold, `func`, FF | no negative slack | partition +13.3 ps, top +7.1 ps | sign-off `slack` |
-| setup and hold, `shift`, SS and FF | no negative slack | setup at least +4,459.4 ps (partition) and +479.5 ps (top), hold as in `func` | sign-off `slack` |
-| slew, capacitance, fanout | no miss at any corner or mode | each level's sign-off: 0 slew and capacitance misses, worst slew 294.6 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout. Across the partition edge, flat timing reads 0 slew and capacitance violators at SS and FF in both modes (worst 294.6 ps at SS); it read 233 at SS in run clean-4, 6 in run clean-4b and 389 on the release build of run clean-2 | sign-off `electrical`; `make flat-timing` |
-| port registers against the mean clock arrival | within 47.05 ps (5% of the period) | partition 33.8 ps, top 28.5 ps at SS | sign-off `clocks`, `make clock-report` |
-| partition port budgets | the specification's, in all four placements | every port group met in R0, MY, MX and R180 in both modes; table in the integration notes (Partition port budgets) | `make budget-table RUN=clean-6` |
-| flat timing, both levels extracted | no negative slack at SS and FF in both modes | met in both modes: every one of the 16 stream and bank pairs (worst setup +36.2 ps at SS, worst hold +8.0 ps at FF), the far pair (+36.2 ps, +8.0 ps) and the whole slice (setup +5.8 ps at SS, hold +6.6 ps at FF in `func`; setup +479.5 ps in `shift`) | `make flat-timing` |
-| partition cells | about 22,000 | 21,903 at synthesis, 23,540 routed without taps | sign-off `size`, final cell report |
-| spine cells | about 16,000 | 19,277 at synthesis, 23,477 routed without taps | sign-off `size`, final cell report |
-| slice cells | about 104,000 | 106,889 at synthesis, 117,637 routed without taps | four partitions and the spine |
+| setup, `func`, SS | no negative slack | partition +5.6 ps, top +14.1 ps | sign-off `slack` |
+| hold, `func`, FF | no negative slack | partition +12.8 ps, top +5.8 ps | sign-off `slack` |
+| setup and hold, `shift`, SS and FF | no negative slack | setup at least +4,445.0 ps (partition) and +512.4 ps (top), hold as in `func` | sign-off `slack` |
+| slew, capacitance, fanout | no miss at any corner or mode | each level's sign-off: 0 slew and capacitance misses, worst slew 268.1 ps against 320 ps (top, SS); neither Liberty nor the SDC limits fanout. Across the partition edge, flat timing reads 0 slew and capacitance violators at SS and FF in both modes (worst 268.1 ps at SS); it read 233 at SS in run clean-4, 6 in run clean-4b and 389 on the release build of run clean-2 | sign-off `electrical`; `make flat-timing` |
+| port registers against the mean clock arrival | within 47.05 ps (5% of the period) | partition 28.2 ps, top 19.5 ps at SS | sign-off `clocks`, `make clock-report` |
+| partition port budgets | the specification's, in all four placements | flat slack through every port group met in R0, MY, MX and R180 in both modes, with the slack that each side keeps; table in the integration notes (Partition port budgets) | `make budget-table RUN=clean-8` |
+| flat timing, both levels extracted | no negative slack at SS and FF in both modes | met in both modes: every one of the 16 stream and bank pairs (worst setup +11.7 ps at SS, worst hold +8.7 ps at FF), their segments across the partition edge (far pair +200.3 ps into `u_part3` and +139.2 ps out of bank 2 at SS), the far pair (+11.7 ps, +8.7 ps) and the whole slice (setup +5.6 ps at SS, hold +5.2 ps at FF in `func`; setup +512.4 ps in `shift`) | `make flat-timing` |
+| partition cells | about 22,000 | 21,903 at synthesis, 23,493 routed without taps | sign-off `size`, final cell report |
+| spine cells | about 16,000 | 19,277 at synthesis, 23,944 routed without taps | sign-off `size`, final cell report |
+| slice cells | about 104,000 | 106,889 at synthesis, 117,916 routed without taps | four partitions and the spine |
 | partition utilisation | 56% | 58.0% in the final database (2-point tolerance) | `make check-floorplan`, `make check-floorplan-final` |
 | partition aspect | 1:1 to 1:2 | 1.45 (142.992 x 206.820 um core) | `make check-floorplan-final` |
 | slice outline | frozen at 368.928 x 428.220 um | 368.928 x 427.140 um | sign-off `placement`, `make handoff-timing` |
 | channel between partitions | at most 10 um | 9.888 um on both sides | `make check-channels` |
-| SLVT share | at most 35% of cells | partition 4.2% (floorplan check), spine 0.8% (final cell report) | final databases |
+| SLVT share | at most 35% of cells | partition 5.1% (floorplan check), spine 1.1% (final cell report) | final databases |
 | scan chains | at most 1,000 flops | 27 chains: 5 of 832 per partition, 5 of 773, 1 of 774 and 1 of 81 in the spine; a pattern passes through every chain | `make scan-shift` |
-| static IR drop, partition | 1.0% of 0.7 V per rail | 0.95% VDD, 0.86% VSS | sign-off `ir` of `egs_part` |
+| static IR drop, partition | 1.0% of 0.7 V per rail | 0.52% VDD, 0.40% VSS | sign-off `ir` of `egs_part` |
 | static IR drop, top | 2.0% per rail (3% shared with the partition) | 1.21% VDD, 1.27% VSS | sign-off `ir` of `egs_top`, `make ir-split` |
-| power at TT, sustained workload | none set | 328.4 mW, of which 313.0 mW in the partitions (78.2 mW each) | sign-off `power` (estimate) |
-| sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-6 |
+| power at TT, sustained workload | none set | 328.9 mW, of which 313.2 mW in the partitions (78.3 mW each) | sign-off `power` (estimate) |
+| sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-8 |
 
 The run table is [runs/runs.rst](runs/runs.rst), and the open item with its figure is in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages (the top's resizing round routes again in a session of its own after a router error), and sign-off of both levels with every own check and flat timing from one clean `make signoff` (run clean-6; runs clean-2 and clean-4 had passed sign-off of both levels with own checks failing).
+Closed: the specification, the reference model, the RTL of both levels at full size (frozen, with one line changed for the four-state check), the testbench, the constraints of both modes, the flow of both levels from synthesis to GDS and views with its ECO stages (the top's resizing round routes again in a session of its own after a router error), and sign-off of both levels with every own check and flat timing from one clean `make signoff` (run clean-8, with one fault test's make call fixed on the same build; runs clean-2 and clean-4 had passed sign-off of both levels with own checks failing, and run clean-6 had passed every step).
 
 Open (none of them a sign-off miss):
 
@@ -52,12 +54,11 @@ Open (none of them a sign-off miss):
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
-- Thin margins in run clean-6: the partition's setup slack is +5.8 ps at SS, its VDD drop 0.95% against 1.0%, and its final utilisation 58.0% against 56% with a 2-point tolerance.
-- The top's grid of run clean-6 lacks some VDD shapes in the channels between the north and south pairs: the channel parts of the M6 VDD strap at y 217.293 um (it remains over the spine) and the 54 short M5 VDD segments that ended on it (15 VDD against 69 VSS M5 straps). The channels hold no rows and no cells, so these shapes fed no cell. The strap lies 1.039 um from the north copies' obstruction in this run (1.300 um in run clean-4), and the grid generator keeps the spine's straps out of the partition grid's halo of 1.0 um around it; a scratch grid on run clean-6's floorplan with a 0.7 um halo kept all 69 VDD segments and the whole strap (not a flow change). Sign-off's grid and IR checks pass ([runs/clean_6.rst](runs/clean_6.rst)).
+- Thin margins in run clean-8: the partition's setup slack is +5.6 ps at SS, the top's hold slack +5.8 ps at FF on the index inputs (+5.2 ps flat), and the partition's final utilisation 58.0% against 56% with a 2-point tolerance.
 
 ## Release 1.1
 
-Release 1.1 is the build of run clean-6 (commit ece5113, record committed as 94016c4, tag `release-1.1`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks; `lock` not applicable in the clone, passed in the project's folder), with the record check holding every figure to run clean-6 ([runs/release_1_1.rst](runs/release_1_1.rst)). Open in the release: the typical-only SRAM views behind every figure through the macros, the sampled DRC and trace-only LVS of sign-off, the assumed bumps of the IR analysis, the VDD shapes missing from the channels between the pairs, which hold no cells, and the thin partition margins listed above.
+Release 1.1 is the build of run clean-6 (commit ece5113, record committed as 94016c4, tag `release-1.1`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks; `lock` not applicable in the clone, passed in the project's folder), with the record check holding every figure to run clean-6 ([runs/release_1_1.rst](runs/release_1_1.rst)). Open in the release: the typical-only SRAM views behind every figure through the macros, the sampled DRC and trace-only LVS of sign-off, the assumed bumps of the IR analysis, the VDD shapes missing from the channels between the pairs, which hold no cells, and thin partition margins (setup +5.8 ps at SS, VDD drop 0.95%, utilisation 58.0%).
 
 ## Release 1.0
 
@@ -69,13 +70,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the saturating counter's own test with its two faulty copies (`make counter-test`; `make counter-full` counts through all 2^32 values in a few minutes and is not part of CI), the floorplan check with its own test on a damaged copy, and `make bumps-check`. Clean clones of commits 1717ad4, 0807a66 and dda7784 passed it in 11 to 19 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, with an empty HOME. `make place` builds both levels through placement. Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through placement of the partition and synthesis of the top, `signoff run --early` on both, the saturating counter's own test with its two faulty copies (`make counter-test`; `make counter-full` counts through all 2^32 values in a few minutes and is not part of CI), the floorplan check with its own test on a damaged copy, and `make bumps-check`. Clean clones of commits 1717ad4, 0807a66, dda7784, f78dbe3 and 1db968b passed it in 11 to 19 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, with an empty HOME. `make place` builds both levels through placement. Each stage keeps a database under `build/<level>/` and is redone only when the content of its inputs changes.
 
 The full sign-off run is
 
     make signoff
 
-which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults, run clean-4 3 hours 4 minutes. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
+which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults, run clean-4 3 hours 4 minutes and run clean-8 2 hours 59 minutes. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
 
 `make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built. `make handoff` also writes the delivered SDCs, which name each port reference as a register clock pin, one file a level, mode and corner, so that they load without the sign-off command. `make handoff-timing` checks the copies against their manifest, holds the slice GDS to the frozen outline (368.928 x 428.220 um), requires every endpoint slack of the delivered SDCs to equal that of the flow's SDCs at SS, TT and FF in both modes, and runs flat timing on the delivered netlists, SPEF and SDC in both modes.
 
