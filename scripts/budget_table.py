@@ -224,14 +224,18 @@ def sentences(text):
     return [part.strip() for part in re.split(r"(?<=\.)\s+(?=[A-Z`a-z])", text) if part.strip()]
 
 
-def derivation(comment, ps, where):
-    """The comment's sentence that gives the figure, and its short form, the part after the last ', so '."""
-    figure = f"{ps:g} ps"
+def derivation(comment, ps, where, keep=None, written=""):
+    """The comment's sentence that gives the figure, or the partition's share of the period (keep), and its
+    short form, the part after the last ', so '. A delay written as the half period needs no sentence."""
+    figures = [f"{ps:g} ps"] + ([f"{keep:g} ps"] if keep is not None else [])
     chosen = None
     for sentence in sentences(comment):
-        if figure in sentence or "half the period" in sentence:
+        if any(figure in sentence for figure in figures) or "half the period" in sentence:
             chosen = sentence
+    if chosen is None and written.replace(" ", "") in ("core_period/2", "$half_period"):
+        return "Each side gets half the period.", "each side gets half the period"
     if chosen is None:
+        figure = figures[0]
         if not comment or "." in comment:
             problem(f"{where}: no sentence of its comment gives {figure} or half the period")
             return "", ""
@@ -262,7 +266,8 @@ def sdc_budgets(path, groups):
         if name not in minimums:
             problem(f"{path}: no -min delay for the {group['direction']}put group {name}")
         ps, written, comment = found
-        budgets[name] = (ps, written, *derivation(comment, ps, f"{path}, {name}"))
+        keep = period - uncertainty["setup"] - ps if period is not None and "setup" in uncertainty else None
+        budgets[name] = (ps, written, *derivation(comment, ps, f"{path}, {name}", keep, written))
     return budgets, period, clocks, minimums, uncertainty
 
 
