@@ -3,7 +3,7 @@ Raichur-EGS floorplan
 
 The slice is one hard block, ``egs_top``, that holds four copies of one hardened bank partition, ``egs_part``. The copies form two pairs stacked along a vertical spine, with one copy of each pair on either side of it. The spine holds the index crossbar, the data crossbar, the pooled-output mux and the control port, and every wire between a partition and the spine crosses the partition's spine-facing edge. The plan derives the sizes (the plan, Floorplan), and the interface specification gives the ports and their meaning.
 
-Every figure in the tables is read from the layout and not copied from the plan. The tables committed with this note come from the final databases of run clean-2, the clean ``make signoff`` (commit d59faba), and from the bump file of the top's IR analysis.
+Every figure in the tables is read from the layout and not copied from the plan. The tables committed with this note come from the final databases of run clean-8, the clean ``make signoff`` of commit c090f8d, and from the bump file of the top's IR analysis.
 
 Data flow
 ---------
@@ -44,7 +44,7 @@ Channels, spine and margins
 
 Two things fix the channel between the pairs. The requirements allow at most 10 um, and the north copies' upper edge must keep the 192 nm track phase given above. The top's floorplan script takes the widest channel up to the limit that keeps that phase (the plan, Tracks of the mirrored copies). The channel carries no signal wiring, because every bus runs in the spine, and the top's grid script closes it to the router (Keep-outs).
 
-The spine is sized by its vertical wiring. The busiest cut is the crossbar band at the centre line, where the plan counts 2,290 nets against about 35.85 usable tracks per um on M3, M5 and M7, and lets the cut take 80% of them, which gives 79.8 um (the plan, Spine width). The floorplan script starts from a target of 80 um and rounds the east copies' position up to the next 0.432 um step. The requirements put no cap on the spine, so it can widen if a global route shows congestion in the band, which the routes so far have not (the plan, Spine width).
+The spine is sized by its vertical wiring. The busiest cut is the crossbar band at the centre line, where the plan counts 2,290 nets against about 35.85 usable tracks per um on M3, M5 and M7, and lets the cut take 80% of them, which gives 79.8 um (the plan, Spine width). The floorplan script starts from a target of 80 um and rounds the east copies' position up to the next 0.432 um step. The requirements put no cap on the spine, so it can widen if a global route shows congestion in the band, which no route up to run clean-8 has shown (the plan, Spine width).
 
 The west and east margins are one 0.432 um step. The south margin is the first multiple of 192 nm at or above one row pair (0.576 um), so that the south copies start on the track phase. At the north, the core ends at the first row-pair boundary above the north copies and the die adds one more row pair.
 

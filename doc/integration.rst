@@ -1,7 +1,7 @@
 Raichur-EGS integration notes
 =============================
 
-Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are specified in the interface specification, and the design and its floorplan in the plan. The figures in these notes come from run clean-2, one ``make signoff`` from a clean checkout of commit d59faba, which signed off both levels, unless a sentence names another run.
+Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with its four bank partitions (``egs_part``) inside. The chip places 64 copies. Each copy has its own AHB-Lite slave with a 12-bit address space, so the chip's bus decodes ``ahb_hsel`` for each copy. The ports, registers and reset behaviour are specified in the interface specification, and the design and its floorplan in the plan. The figures in these notes come from run clean-8, one ``make signoff`` from a clean checkout of commit c090f8d, which gave SIGNOFF PASS at both levels, unless a sentence names another run.
 
 Views
 -----
@@ -37,7 +37,7 @@ Views
      - chip timing, and the budgets below
      - ``egs_top_<mode>_<corner>.sdc``, ``egs_part_<mode>_<corner>.sdc``, with the port reference named (Port timing)
 
-No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of run clean-2 it passed, with no negative slack in either mode, and on the hand-off of run clean-6 (commit ece5113, tree clean) it passed with no negative slack and no slew or capacitance violator in either mode.
+No timing model of ``egs_top`` itself is handed off, so the chip times the slice flat from its netlists, SPEF and SDC. ``make handoff-timing`` checks the copies against the manifest, holds the GDS inside the frozen outline (Floorplan) and runs flat timing on the delivered files in both modes. On the hand-off of run clean-2 it passed, with no negative slack in either mode, and on the hand-off of run clean-6 (commit ece5113, tree clean) it passed with no negative slack and no slew or capacitance violator in either mode. The hand-off of run clean-8 was written at commit 33d2c21 (tree clean), which differs from c090f8d only in the run records and one make target of a fault test. There the delivered SDCs gave every endpoint the same slack as the flow's SDCs at SS, TT and FF in both modes, and flat timing at SS and FF read no negative slack and no slew or capacitance violator in either mode.
 
 The SRAM macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``. Their timing views are typical only and the partition's SDC derates them by 10%, so every timing figure that passes through them is an estimate. The kit has no layout for them either. The GDS holds each as an empty cell of its name, and the partition's DRC and LVS take them as their LEF pins.
 
@@ -217,11 +217,11 @@ The SDCs load each port group with the wire to its partner. The chip may order t
      - across a channel
      - 5 fF (derived 3.7 fF or less)
 
-Every top port meets one buffer of the slice next to it (``flow/port_buffers.tcl``, as in the partition): an input drives that buffer's pin, and an output is driven by that buffer, which the flow's repair sizes for the load above. The final stage reports the distance from each port to its driver or farthest cell (``final_port_cells.txt``).
+Every top port meets one buffer of the slice next to it (``flow/port_buffers.tcl``, as in the partition): an input drives that buffer's pin, and an output is driven by that buffer, which the flow's repair sizes for the load above. The final stage reports the distance from each port to its driver or farthest cell (``final_port_cells.txt``). In run clean-8 every output port lies within 4.5 um of its driver (1.7 um at the median) and every input port within 7.2 um of its farthest cell (3.7 um at the median).
 
-The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run clean-2 read them. For example, at SS a chip register that launches an index must be clocked 511.6 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. Index data must not be launched earlier than that arrival, because the index inputs carry the top's thinnest input hold (+19.0 ps at SS on ``idx_data[92]``).
+The table below gives the mean arrival, and how far the port registers lie from it, as the sign-off clock check of run clean-8 read them. For example, at SS a chip register that launches an index must be clocked 511.6 ps after the edge at the slice's ``core_clk`` port, and its data may then take 376 ps to the port. Index data must not be launched earlier than that arrival, because the index inputs carry the top's thinnest hold (+5.8 ps at FF on ``idx_data[89]``).
 
-.. list-table:: Mean clock arrival at the spine's registers, run clean-2 (ps)
+.. list-table:: Mean clock arrival at the spine's registers, run clean-8 (ps)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -232,16 +232,43 @@ The table below gives the mean arrival, and how far the port registers lie from 
      - port registers from the mean at SS
    * - ``core_clk``
      - 511.6
-     - 382.6
-     - 310.9
-     - at most 16.2 (limit 47.05)
+     - 382.8
+     - 311.4
+     - at most 19.5 (limit 47.05)
    * - ``fab_clk``
-     - 75.1
-     - 53.8
-     - 42.4
-     - at most 1.0 (limit 100)
+     - 75.7
+     - 54.2
+     - 42.6
+     - at most 0.9 (limit 100)
 
 The delivered SDCs name this reference as a register clock pin (``-clock core_clk -reference_pin`` with that pin), so they load in a plain OpenSTA or OpenROAD session with nothing else sourced. The flow's own SDCs take the reference from a procedure of the sign-off command (``at_mean_arrival``), and ``make handoff`` resolves it as sign-off does: on the final netlist with the extracted parasitics and propagated clocks of each corner, the top with the partition's timing view of that corner. The reference is the clock pin of the spine register whose latency, taken midway between its early and late arrival, is nearest the mean of all the spine's registers. The partitions' registers are not part of that mean, because the top is timed with the partition's views, which contain no registers, and flat timing across both levels leaves them out in the same way, so each port path carries the same budget there. The nearest register can differ between corners, so each level and mode is delivered as one SDC per corner (``egs_top_func_ss.sdc``, for example), and a chip session must read the SDC of its own corner. A delivered SDC keeps the flow's text and comments, and its header names the chosen pin with its latency and the mean. ``make handoff-timing`` reads each delivered SDC in a session that has not loaded the procedure, and requires every endpoint's worst setup and hold slack to equal the slack that the flow's SDC gives on the same netlist and parasitics, at SS, TT and FF in both modes. Sign-off extracts the parasitics again and can pick another register, within a fraction of a picosecond of the delivered reference's latency. Before the clock tree is built, the flow's SDCs count the delays from the ideal clock edge. In run top-4 at FF a mean over the registers of both levels chose a register 21 ps earlier, and the index inputs' hold read 21 ps worse with it.
+
+In run clean-8 each corner picked the registers below, the same in the ``func`` and ``shift`` modes. The latency of each lies within 0.005 ps of the mean.
+
+.. list-table:: Reference clock pins of the delivered SDCs, run clean-8
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``egs_top``
+     - ``core_clk``
+     - ``u_pool_output.capture_data[730]$_DFF_P_/CLK``
+     - ``u_crossbar.g_lane[1].row_q[236]$_SDFF_PP0_/CLK``
+     - ``u_pool_output.capture_data[250]$_DFF_P_/CLK``
+   * - ``egs_top``
+     - ``fab_clk``
+     - ``u_ahb_slave.phase[0]$_DFF_P_/CLK``
+     - ``u_ahb_slave.hold_wdata[5]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.hold_wdata[12]$_DFFE_PP_/CLK``
+   * - ``egs_part``
+     - ``core_clk``
+     - ``u_lane.g_set[2].sum[7]$_DFF_P_/CLK``
+     - ``u_lane.g_set[2].sum[167]$_DFF_P_/CLK``
+     - ``u_lane.g_set[0].sum[709]$_DFF_P_/CLK``
 
 The index ports go straight into capture registers, and the outputs leave registers (``wr_ready`` through one AND gate), so the port paths stay short and sit at the south and north ends of the spine. Every path between the two clocks ends in a two-flop synchronizer or in held AHB data, and the SDCs bound these paths to one core period without clock latency and drop their hold check.
 
@@ -259,7 +286,7 @@ Each partition port meets one buffer of the partition next to it (from commit ec
 Scan
 ----
 
-Scan is full, with 27 chains that each stay on one clock. Each partition's five chains come out on top ports of their own, and the spine has six ``core_clk`` chains and one ``fab_clk`` chain. The flop counts are those that the scan-shift check traced in run clean-2, which delivered a pattern through every chain.
+Scan is full, with 27 chains that each stay on one clock. Each partition's five chains come out on top ports of their own, and the spine has six ``core_clk`` chains and one ``fab_clk`` chain. The flop counts are those that the scan-shift check traced in run clean-8, which delivered a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -334,24 +361,24 @@ The slice has one supply pair, ``VDD`` and ``VSS``, joined to the chip on the M9
      - drop, VSS
      - limit
    * - ``egs_part``
-     - clean-2
+     - clean-8
      - 78.3 mW (63.9 mW in the macros)
-     - 0.92%
-     - 0.90%
+     - 0.52%
+     - 0.40%
      - 1.0%
    * - ``egs_top``
-     - clean-2
-     - 329.2 mW
+     - clean-8
+     - 328.9 mW
      - 1.21%
      - 1.27%
      - 2.0%
 
-The power is that of the sign-off power check, on the testbench's sustained workload in the ``func`` mode. Its activity comes from a simulation without cell delays, so glitch power is left out. The top counts each copy with the 78.3 mW of the partition's own run, which leaves 16.0 mW for the spine, and the slice draws 470 mA at 0.7 V. The two levels' drops add up to at most 2.17% (VSS). Power and IR analysis add 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` to what the macros' Liberty files give, as if each macro read in every cycle (28 mW per partition, 112 mW for the slice). The macro share and the drops are therefore estimates.
+The power is that of the sign-off power check, on the testbench's sustained workload in the ``func`` mode. Its activity comes from a simulation without cell delays, so glitch power is left out. The top counts each copy with the 78.3 mW of the partition's own run, which leaves 15.6 mW for the spine, and the slice draws 470 mA at 0.7 V. The two levels' drops add up to at most 1.73% (VDD). Power and IR analysis add 3 mW for each ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32`` to what the macros' Liberty files give, as if each macro read in every cycle (28 mW per partition, 112 mW for the slice). The macro share and the drops are therefore estimates.
 
 Floorplan
 ---------
 
-The outline of the slice is frozen at 368.928 x 428.220 um (157,983 um2), the die-area goal of the slice's limits. The die of run clean-2 is 368.928 x 427.140 um with its lower-left corner at the origin, 1.080 um lower than the frozen outline, because each partition is two rows (0.540 um) lower than its own frozen outline of 143.856 x 208.440 um. The LEF abstract gives the die of the final database, so the die of a later build may differ, but it stays within the frozen outline.
+The outline of the slice is frozen at 368.928 x 428.220 um (157,983 um2), the die-area goal of the slice's limits. The die of run clean-8 is 368.928 x 427.140 um with its lower-left corner at the origin, 1.080 um lower than the frozen outline, because each partition is two rows (0.540 um) lower than its own frozen outline of 143.856 x 208.440 um. The LEF abstract gives the die of the final database, so the die of a later build may differ, but it stays within the frozen outline.
 
 The four copies are placed R0 (``u_part0``, south-west), MY (``u_part1``, south-east), MX (``u_part2``, north-west) and R180 (``u_part3``, north-east) around a vertical spine of 80.352 um, with a channel of 9.888 um between the pairs. The index, write and AHB ports, both clocks, both resets, ``scan_en`` and the scan ports of chains 0 to 9 and 20 to 26 are on the south edge within the spine's width. The output ports and the scan ports of chains 10 to 19 are on the north edge within the spine's width. The partitions route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
 
@@ -360,8 +387,8 @@ The floorplan note (Raichur-EGS floorplan) gives the port positions, the copies'
 Open items
 ----------
 
-- Release 1.1 delivers the hand-off of run clean-6, and release 1.0 delivered the views of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, whose views carry no slew limit on their inputs, and whose flat netlist reads 389 slew violators at SS on the nets that cross the partition edge. The hand-off of run clean-6 (commit ece5113; both levels signed off, every own check passed) has the input slew limit, a partition buffer next to every port and no flat slew violator.
+- Release 1.2 delivers the hand-off of run clean-8, release 1.1 delivered that of run clean-6, and release 1.0 the views of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, whose views carry no slew limit on their inputs, and whose flat netlist reads 389 slew violators at SS on the nets that cross the partition edge. The hand-offs of runs clean-6 (commit ece5113) and clean-8 (commit c090f8d) have the input slew limit, a partition buffer next to every port and no flat slew violator.
 - In the views of runs up to clean-4b, the output transition tables lump the partition's wire from each output driver to its port into the pin capacitance: 182 of the 1,080 output ports had their driver more than 50 um inside (up to 118 um), and on six top nets that such outputs drive, flat timing read up to 355 ps of slew at SS where the top's timing with the views read about half (run clean-4b). The partition of commit ece5113 puts a buffer next to every port (Partition port budgets).
 - The SRAM views are typical only and the macros have no layout (Views).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
-- Sign-off DRC ran on sampled windows (319 of 1,591 on the top and 63 of 315 on the partition in run clean-2), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.
+- Sign-off DRC ran on sampled windows (319 of 1,591 on the top and 63 of 315 on the partition in run clean-8), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.

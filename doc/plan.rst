@@ -61,8 +61,8 @@ The requirements estimate 22,000 cells per partition and 16,000 in the spine, ab
    * - ``egs_part``, signed off
      -
      - 21,903
-     - 26,438
-     - clean-2
+     - 23,493
+     - clean-8
    * - spine
      - 16,000
      - 19,277
@@ -71,20 +71,20 @@ The requirements estimate 22,000 cells per partition and 16,000 in the spine, ab
    * - spine, signed off
      -
      - 19,277
-     - 24,022
-     - clean-2
+     - 23,944
+     - clean-8
    * - slice, four copies and the spine
      - 104,000
      - 106,889
-     - 129,774
-     - clean-2
+     - 117,916
+     - clean-8
 
-Without buffers and ties, sign-off of run top-7 counts 100,683 logic cells over both levels. Most of the growth after synthesis is repair. The routed partition of run part-9 holds 12,169 buffers, and the placed database that it was built from holds 6,854.
+Without buffers and ties, sign-off of run clean-8 counts 100,683 logic cells over both levels. Most of the growth after synthesis is repair. The routed partition of run part-9 holds 12,169 buffers, and the placed database that it was built from holds 6,854.
 
 Pipeline
 --------
 
-Edges are counted from E0, the edge that samples an index at the slice port. The flow places no register by hand. The table gives both the planned place of each stage and where the placer put it. Partition places are in the R0 frame of run part-9 (pins on the east edge at x = 143.856 um, centre end north) and spine places in the die of run top-7 (centre line at y = 213.42 um), both read from the final DEF files.
+Edges are counted from E0, the edge that samples an index at the slice port. The flow places no register by hand. The table gives both the planned place of each stage and where the placer put it. Partition places are in the R0 frame of run clean-8 (pins on the east edge at x = 143.856 um, centre end north) and spine places in its die (centre line at y = 213.42 um), both read from the final DEF files.
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +92,23 @@ Edges are counted from E0, the edge that samples an index at the slice port. The
 
    * - edge
      - planned place
-     - placed (runs part-9 and top-7, um)
+     - placed (run clean-8, um)
      - logic ending at this edge
    * - E0
      - spine, south end
-     - y 7 to 166, median 57
+     - y 6 to 170, median 49
      - none, the index ports go straight into the capture register
    * - E1
      - spine, south end
-     - y 7 to 91, median 54
+     - y 6 to 89, median 52
      - bank compare with lowest-stream priority, steering to four bank requests, write slot
    * - E2
      - spine, about 40 um south of the centre line
-     - y 18 to 127, median 68, at least 86 um south of the centre line
+     - y 15 to 119, median 62, at least 95 um south of the centre line
      - wire only (relay)
    * - E3
      - partition, beside the ``req_`` pins
-     - logic area, y 90 to 146 (``req_`` pins at y 120 to 134)
+     - logic area, y 80 to 131 (``req_`` pins at y 120 to 134)
      - wire only
    * - E4
      - the SRAM's own input register
@@ -116,40 +116,40 @@ Edges are counted from E0, the edge that samples an index at the slice port. The
      - ECC encoding of the write data, wire to the macro pins
    * - E5
      - partition, macro channels
-     - 221 of 288 in the channel between columns 3 and 4, 59 above the macros, 8 in the logic area
+     - 239 of 288 in the channel between columns 3 and 4, 41 above the macros, 8 in the logic area
      - SRAM access and the four-deep group mux
    * - E6
      - partition, beside the ``rd_`` pins
-     - x 68 to 82, above columns 3 and 4 and in their channel, at least 61 um from the ``rd_`` pins
+     - x 69 to 78, above columns 3 and 4 (191) and in their channel (65), at least 66 um from the ``rd_`` pins
      - SEC-DED decode and correction
    * - E7
      - spine, beside each lane's ``lane_`` pins
-     - as planned, median y 186 for lanes 0 and 1 and 240 for lanes 2 and 3
+     - as planned, median y 185 for lanes 0 and 1 and 239 for lanes 2 and 3
      - 4:1 data crossbar, drop forcing
    * - E8
      - partition, beside the ``lane_`` pins
-     - above the macros, y 169 to 204 (``lane_`` pins at y 178 to 193)
+     - 269 of 278 above the macros, median y 190 (``lane_`` pins at y 178 to 193), 9 in the logic area
      - wire only
    * - E9
      - partition, lane
-     - 284 of 384 above the macros, 100 in the logic area
+     - 300 of 384 above the macros, 84 in the logic area
      - 32 products
    * - E10
      - partition, lane
-     - logic area, x 100 to 141
+     - 1,899 of 2,304 in the logic area, 405 above the macros, x 99 to 140
      - accumulate into the current set
    * - E11
      - spine, beside the north pair's pool pins
-     - y 249 to 319 (north pool pins at y 249 to 292)
+     - y 250 to 333 (north pool pins at y 249 to 292)
      - pool mux tree and capture
    * - E12
      - spine, north edge
-     - y 256 to 337, at least 89 um south of the north edge
+     - y 258 to 340, at least 87 um south of the north edge
      - wire only, output register
 
-The placer moved four stages from their planned places. E2 sits further south, next to E1. E5 and E6 gather around the channel of bits 255:128, and the output register stays near the capture register instead of the north edge. Flat timing of runs part-9 and top-7 meets setup and hold with these places (Timing budget).
+The placer moved four stages from their planned places. E2 sits further south, next to E1. E5 and E6 gather around the channel of bits 255:128, and the output register stays near the capture register instead of the north edge. Flat timing of run clean-8 meets setup and hold in both modes with these places (Timing budget).
 
-The latency from an index to the lane input is 8 cycles for all 16 stream and bank pairs, two under the limit of 10. It is the same for all pairs because they pass the same registers and nothing stalls. The near pair also goes through the E2 relay that the far pair needs, and a lookup that loses a bank conflict at E1 keeps its slot as a zero row instead of waiting. The two unused cycles were held back for a path that placed timing might show could not close. No path has needed them, and sign-off of run top-7 measures 8 cycles for every pair.
+The latency from an index to the lane input is 8 cycles for all 16 stream and bank pairs, two under the limit of 10. It is the same for all pairs because they pass the same registers and nothing stalls. The near pair also goes through the E2 relay that the far pair needs, and a lookup that loses a bank conflict at E1 keeps its slot as a zero row instead of waiting. The two unused cycles were held back for a path that placed timing might show could not close. No path has needed them, and sign-off of run clean-8 measures 8 cycles for every pair.
 
 For example, an index of stream 2 for bank 1 sampled at edge 100 is steered at 101, relayed at 102 and read in ``u_part1`` at 103 to 106. Its row is handed to lane 2 at 107 and enters ``u_part2`` at 108. If it ends its bag, the set is full at 110, can be captured at 111, and is on ``out_`` after edge 112.
 
@@ -188,7 +188,7 @@ Pooling lane
 
 The lane input register (E8) holds the row, multiplicity, end-of-bag flag, tag and error flag. At E9 the lane registers 32 products of a signed 8-bit element and the unsigned 4-bit multiplicity (12 bits signed each). At E10 it adds them into the current accumulator set, or writes them when the lookup is the first of its bag.
 
-``ACC_SETS`` sets the number of sets per lane, and 1 to 4 are accepted. The plan started from 2. The first synthesis of the partition for each value (the partition's synthesis script at the slow corner, recorded in the run record of the accumulator sets) gave these counts, and 3 comes nearest the 22,000-cell estimate, so the design has three sets. The synthesis of run part-9, with the final RTL, gives 21,903 cells without the macros.
+``ACC_SETS`` sets the number of sets per lane, and 1 to 4 are accepted. The plan started from 2. The first synthesis of the partition for each value (the partition's synthesis script at the slow corner, recorded in the run table as the accumulator sets from the first synthesis, whose three-set count is that of run part-4) gave these counts, and 3 comes nearest the 22,000-cell estimate, so the design has three sets. The synthesis of run clean-8, with the final RTL, gives 21,903 cells without the macros.
 
 .. list-table:: Synthesised partition cells by accumulator sets
    :header-rows: 1
@@ -258,60 +258,60 @@ Each reset port is synchronous to its own clock, as the chip's reset controller 
 Clocks
 ------
 
-``core_clk`` enters on the south edge within the spine and runs north as a buffered trunk to the root of the tree. The tree builder roots its tree at the middle of the sinks, and because the partitions' clock and reset pins sit at their centre ends, that middle lies near the spine centre. From the root the tree feeds the south-end port registers, the centre registers, the output registers and the four partition clock pins. It balances the spine registers against the partitions' internal latency, which it reads from their timing views. In run top-7 the port is at x = 177.296 um, the trunk has two buffers at y = 40 and 111 um, and the root buffer sits at y = 171.5 um, 42 um south of the centre line.
+``core_clk`` enters on the south edge within the spine and runs north as a buffered trunk to the root of the tree. The tree builder roots its tree at the middle of the sinks, and because the partitions' clock and reset pins sit at their centre ends, that middle lies near the spine centre. From the root the tree feeds the south-end port registers, the centre registers, the output registers and the four partition clock pins. It balances the spine registers against the partitions' internal latency, which it reads from their timing views. In run clean-8 the port is at x = 177.296 um, the trunk has two buffers at y = 41 and 112 um, and the root buffer sits at y = 171.5 um, 42 um south of the centre line.
 
 Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew.
 
-Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. While the tree is built, a flop stands in for each SRAM clock pin, and afterwards the SRAM gets its own buffer on the branch that fed the stand-in. The south tier's clock pins lie far from the flops, so an SRAM whose clock still arrives after the registers' mean at SS moves one branch up, up to three times. The tree builder balances the gated branches only coarsely, so each clock gate whose registers run more than 10 ps ahead of the ungated ones gets one more buffer, and each port register more than 30 ps ahead of the mean gets one too. Routing moved one register 7 ps further than the tree stage read it, which is why that step aims at 30 ps and not at the 47 ps of sign-off. The stage stops with an error if the mean insertion at SS is over 320 ps.
+Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. While the tree is built, a flop stands in for each SRAM clock pin, and afterwards the SRAM gets its own buffer on the branch that fed the stand-in. The south tier's clock pins lie far from the flops, so an SRAM whose clock still arrives after the registers' mean at SS moves one branch up, up to three times. The tree builder balances the gated branches only coarsely, so each clock gate whose registers run more than 10 ps ahead of the ungated ones gets one more buffer, and each port register more than 30 ps ahead of the mean gets one too. In run part-9 routing moved one register 7 ps further than the tree stage read it, which is why that step aims at 30 ps and not at the 47 ps of sign-off. The stage stops with an error if the mean insertion at SS is over 320 ps.
 
-The plan started from 200 ps for the partition's latency, and the built tree gives about 295 ps. At the top's tree stage of run top-7, the copies' clock pins see 225 to 245 ps at SS, and with the 300.3 ps inside the copy that the partition's view gives, their registers sit at 525 to 545 ps against a spine register mean of 528.1 ps. ``fab_clk`` clocks only the AHB block at the south end through its own small tree, a root buffer and eight branch buffers in run top-7.
+The plan started from 200 ps for the partition's latency, and the tree of run clean-8 gives 295.7 ps. At the top's tree stage of run clean-8, the copies' clock pins see 228 to 247 ps at SS, and with the 303.6 ps inside the copy that the partition's view gives, their registers sit at 532 to 551 ps against a spine register mean of 533.4 ps. ``fab_clk`` clocks only the AHB block at the south end through its own small tree, a root buffer and eight branch buffers in run clean-8.
 
 .. list-table:: Clock trees as built, ``core_clk`` at SS unless stated (ps)
    :header-rows: 1
-   :widths: 30 14 20 18 18
+   :widths: 28 18 18 18 18
 
    * - figure
      - ``egs_part``, run part-9
-     - ``egs_part``, runs part-10 and clean-2
-     - ``egs_top``, run top-7
-     - ``egs_top``, run clean-2
+     - ``egs_part``, run part-10
+     - ``egs_part``, run clean-8
+     - ``egs_top``, run clean-8
    * - registers
      - 4,160
      - 4,160
-     - 4,639
+     - 4,160
      - 4,639
    * - mean insertion
      - 295.1
      - 296.1
-     - 503.0
+     - 295.7
      - 511.6
    * - insertion range
      - 239.5 to 314.2
      - 266.4 to 319.4
-     - 467.7 to 541.8
-     - 478.1 to 543.9
+     - 267.5 to 319.7
+     - 477.1 to 544.5
    * - mean insertion at FF
      - 176.3
      - 176.6
-     - 305.7
-     - 310.9
+     - 177.6
+     - 311.4
    * - worst port register from the mean (limit 47.05)
      - 55.6
      - 29.6
-     - 31.1
-     - 16.2
+     - 28.2
+     - 19.5
    * - worst clock pin slew at TT (limit 60)
      - 58.0
      - 46.4
-     - 27.0
-     - 37.4
+     - 34.3
+     - 27.4
    * - clock gates
      - 6
      - 6
-     - 9
+     - 6
      - 9
 
-The figures come from the flow's final clock report and the sign-off ``clocks`` check of each run. Run part-9 is the one miss, a single ``rd_row`` register 55.6 ps early, and the port-register step of run part-10 brings it to 29.6 ps. Run clean-2, the signed-off build, gave the partition the same tree as run part-10. At the top, ``fab_clk`` reaches its 81 registers at 76.5 ps, all within 1.2 ps of their mean.
+The figures come from the flow's final clock report and the sign-off ``clocks`` check of each run. Run part-9 is the one miss, a single ``rd_row`` register 55.6 ps early, and the port-register step of run part-10 brings it to 29.6 ps. In run clean-8 the partition's port registers lie within 28.2 ps of the mean. At the top, ``fab_clk`` reaches its 81 registers at 74.9 to 76.5 ps, all within 0.9 ps of their mean of 75.7 ps.
 
 Clock gates sit behind the wrapper ``egs_icg`` (the kit's ``ICGx1``). They gate the read word, the lane stages, the crossbar, the accumulator sets and, in the spine, the write-data stages and the capture register. The enables include the reset, so gated state is cleared like the rest, and ``scan_en`` drives the gates' test enable.
 
@@ -397,14 +397,14 @@ The third accumulator set adds about 800 flops to each partition, so the partiti
      - about 120
      - 81
 
-The built figures are those of runs part-9, top-7 and clean-2, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
+The built figures are those of run clean-8, where the scan shift simulation delivers a pattern through all 5 partition chains and all 27 top chains. The longest chain holds 832 flops against the limit of 1,000, which keeps more than the 10% planned for growth.
 
 The chains are first cut from a rough placement, before the clock tree exists. In the partition, the tree stage then restitches them by clock leaf (``flow/scan_leaf.tcl``): the scan flops are ordered leaf by leaf, cut into the same five chains of 832 and reconnected between the same port buffers. Before that step, 2,513 of the partition's 3,669 flop-to-flop scan links crossed leaves in run clean-2 and hold repair buffered 1,562 of them; with it, 3,637 of 4,155 links stay inside one leaf, and 371 scan inputs have a hold cell in run clean-3 (runs/part_hold_cells.rst). The spine's chains are not restitched.
 
 Power
 -----
 
-The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Most of a cell's drop inside the partition is the 18 nm M1 and M2 rails between the cell and the nearest M5 strap of its rail, so the partition's M5 pairs stand 2.7 um apart. With 5.4 um, run clean-7 read 1.02% on VDD at a clock buffer 2 um from its strap, against the partition's 1.0%. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end short of the partitions, so they stay off the M6 pins at the spine edge. In run top-7 they end 2.2 um from the copies, and the nearest lies 1.8 um from a partition M6 pin. The floorplan note (Power grid and bumps) tables every strap of both built grids.
+The partition uses M1 and M2 rails and M5 and M6 straps, with its supply pins on the M5 and M6 straps. Most of a cell's drop inside the partition is the 18 nm M1 and M2 rails between the cell and the nearest M5 strap of its rail, so the partition's M5 pairs stand 2.7 um apart. With 5.4 um, run clean-7 read 1.02% on VDD at a clock buffer 2 um from its strap, against the partition's 1.0%. Over the macros the M5 straps cross the macros' M4 rails. The top lays M7 straps over each partition copy across all of its M6 pin stripes, and carries the current from the bumps on an M8 and M9 mesh over the whole die. The spine's own rows get M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps at 21.6 um. Its M6 straps end short of the partitions, so they stay off the M6 pins at the spine edge. In run clean-8 they end 2.2 to 2.4 um from the west copies and 2.3 to 2.4 um from the east ones, and the nearest lies 2.2 um from a partition M6 pin. The floorplan note (Power grid and bumps) tables every strap of both built grids.
 
 The requirements allow 3% static IR drop per rail. Since the drops of the two levels add, the limit is split between them.
 
@@ -419,15 +419,15 @@ The requirements allow 3% static IR drop per rail. Since the drops of the two le
    * - inside the partition, pins to cells
      - 1.0%
      - the partition's limits
-     - 0.90% (run part-9), 0.92% (runs part-10 and clean-2)
+     - 0.52% (VDD, run clean-8)
    * - bumps to partition pins and spine cells
      - 2.0%
      - the top's limits
-     - 1.27% (runs top-7 and clean-2)
+     - 1.27% (VSS, run clean-8)
    * - total
      - 3.0%
      - the requirements, Targets
-     - 2.17% (VSS, run clean-2)
+     - 1.73% (VDD, run clean-8)
 
 The IR analysis counts each macro as if it read in each cycle.
 
@@ -644,7 +644,7 @@ Partition outline
 
 The core follows from the counted area at 56% utilization, counted over cells and macros together. The kit's row height is 0.27 um and the MX copies must keep their rails, so the height is an even number of rows (a multiple of 0.54 um). The height holds the two 84 um macro tiers with about 38 um of logic rows above them, and gives the spine edge about 206 um for pins. The width is rounded up to a multiple of 0.432 um, so that the site grid and the M3 and M5 tracks come out the same in the mirrored copies. The outline adds one such step at each side and one pair of rows at the top and bottom, so that the rails of the edge rows lie wholly inside it.
 
-The floorplan script repeats this derivation from the synthesized cell area and prints it. The table gives the figures of the first synthesis with three accumulator sets (run part-4 of the run table) and those of the build of run part-9, which runs part-10 and top-7 use. The plan's estimate had been 2,860 um2 of logic and a 139.968 x 205.200 um core.
+The floorplan script repeats this derivation from the synthesized cell area and prints it. The table gives the figures of the first synthesis with three accumulator sets (run part-4 of the run table) and those of run clean-8, whose synthesis has been the same since run part-9. The plan's estimate had been 2,860 um2 of logic and a 139.968 x 205.200 um core.
 
 .. list-table:: Partition outline from the synthesized cell area
    :header-rows: 1
@@ -653,7 +653,7 @@ The floorplan script repeats this derivation from the synthesized cell area and 
    * - figure
      - derivation
      - run part-4
-     - run part-9
+     - run clean-8
    * - logic cells, synthesized
      - the cells' own areas (21,932 and 21,915 cells with the macros)
      - 3,276.7 um2
@@ -697,7 +697,7 @@ The floorplan script repeats this derivation from the synthesized cell area and 
 
 The outline of run part-9 is two rows lower than that of run part-4, because its synthesized area is 16 um2 smaller and the height rounds to the nearer row pair. Its cells, taps and macros take 16,694 um2 after placement, 56.4% of the core, which the floorplan check in CI holds within 2 points of 56%. Routed, they take 17,184 um2 (58.1%). The cells and taps then cover 4,405.7 um2, 35% more than the synthesized cells. The 20% allowance held up to placement but not through repair. Run clean-2's final database read 58.1% too, 2.1 points over the target, and hold buffers were 60% of what the stages after placement added. Since commit 1717ad4 the scan chains are restitched by clock leaf after the tree (Scan) and hold repair may use the kit's HB delay cells, which give about twice a BUFx2's delay for their area. Run clean-3's final database reads 57.5%: cells and taps cover 4,361.4 um2, 34% more than the synthesized cells, with 1,106 HB4xp67 hold cells (112.9 um2) where run clean-2 had 3,910 BUFx2 (285.0 um2).
 
-The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of runs part-9 and part-10 finds no hold miss. Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's dont-use list bars everywhere else (partition only, ``PART_HOLD_DELAY_CELLS``).
+The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of run clean-8 finds no hold miss (+12.8 ps at FF). Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's dont-use list bars everywhere else (partition only, ``PART_HOLD_DELAY_CELLS``).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -749,7 +749,7 @@ The placer kept to this only in part. In run part-9 the channel between columns 
      -
      -
 
-The exact macro coordinates are set by the floorplan script and printed in its report, and the floorplan note (Macros and read-mux channels) tables them for run part-9. A check holds the macros to their columns, tiers and orientations.
+The exact macro coordinates are set by the floorplan script and printed in its report, and the floorplan note (Macros and read-mux channels) tables them for run clean-8. A check holds the macros to their columns, tiers and orientations.
 
 The macros are obstructed on M1 to M4 only, so the write data and the E5 outputs cross them on M6. Only the read mux and the E5 registers belong in the channels.
 
@@ -775,7 +775,7 @@ Each partition has 1,673 signal ports, and all of them sit on the spine edge, on
      - 3,754
      - 18.23
 
-The ports take 1,673 of the 3,754 slots (45%). The plan counted 1,671 ports with four scan chains and lost a fifth of the M6 slots to straps, and expected about 100 um of the edge. The partition of run part-9 fills 92.7 um from the centre end, and the far half of the edge stays free.
+The ports take 1,673 of the 3,754 slots (45%). The plan counted 1,671 ports with four scan chains and lost a fifth of the M6 slots to straps, and expected about 100 um of the edge. The partition of run clean-8 fills 92.7 um from the centre end, and the far half of the edge stays free.
 
 .. list-table:: Port order along the spine edge, from the centre end
    :header-rows: 1
@@ -786,7 +786,7 @@ The ports take 1,673 of the 3,754 slots (45%). The plan counted 1,671 ports with
      - ports
      - length, estimate (um)
      - from centre end, estimate (um)
-     - from centre end, run part-9 (um)
+     - from centre end, run clean-8 (um)
    * - 1
      - ``core_clk``, ``core_rst_n``
      - 2
@@ -860,7 +860,7 @@ A y-mirrored copy whose upper edge is at S puts a pin from local track y at S - 
      -
      - 24 nm modulo 192 nm
 
-The south copies keep their orientation in y, so their lower edge sits on a multiple of 192 nm (y = 0.576 um, three steps in from the die edge). The north copies' upper edge is at S = 0.576 um plus two outlines of 207.900 um plus the channel. A 10 um channel would give S = 426.376 um, which is 136 nm modulo 192 nm. The floorplan script narrows the channel by 112 nm to 9.888 um, so S = 426.264 um = 2,220 x 192 nm + 24 nm. In general the channel is the widest one up to 10 um that puts S at 24 nm modulo 192 nm, and it lies within 192 nm of the limit. These are the figures of run top-7. The floorplan check confirms the phase of all four copies, and a second check finds every pin of all four copies on a top-level track.
+The south copies keep their orientation in y, so their lower edge sits on a multiple of 192 nm (y = 0.576 um, three steps in from the die edge). The north copies' upper edge is at S = 0.576 um plus two outlines of 207.900 um plus the channel. A 10 um channel would give S = 426.376 um, which is 136 nm modulo 192 nm. The floorplan script narrows the channel by 112 nm to 9.888 um, so S = 426.264 um = 2,220 x 192 nm + 24 nm. In general the channel is the widest one up to 10 um that puts S at 24 nm modulo 192 nm, and it lies within 192 nm of the limit. These are the figures of run clean-8. The floorplan check confirms the phase of all four copies, and a second check finds every pin of all four copies on a top-level track.
 
 Spine width
 ~~~~~~~~~~~
@@ -959,12 +959,12 @@ Long vertical wires use M3, M5 and M7. We take the pitches from the kit's techno
 
 The router factor is the platform's global-route layer adjustment of 0.25. We let the worst cut take at most 80% of the usable tracks, which leaves the rest for the spine's local wiring at that cut (crossbar muxes, repeaters and the clock). The worst cut is the crossbar band with 2,290 nets, so the spine must be at least 2,290 / (0.8 x 35.85) = 79.8 um wide. The floorplan script takes 80 um and rounds the east copies' position up to the next 0.432 um step, which gives 80.352 um. The margin is thin, but the spine is not capped and could widen. It has not needed to. The first global route of run top-7 has no overflow on any layer and uses 40% of M3, 34% of M5 and 23% of M7 over the whole die, and the route after repair has none either.
 
-E2 must stay south of the crossbar band. At the centre line, the E1 to E2 bus (304) would run through the band beside the south pair's returning E2 to E3 bus, for 2,594 nets (90% of the usable tracks). The floorplan check takes the band as the span of the copies' ``rd_`` and ``lane_`` pins, which in run top-7 runs from y = 178.08 to 248.76 um, 35.3 um on each side of the centre line. All 304 E2 registers lie south of it, the northmost at y = 126.9 um. With E2 that far south, the E1 to E2 bus leaves the cuts north of it, and the E2 to E3 buses run the longer way instead. The output register also sits further south than assumed (Pipeline), but north of the capture register the 787-bit output bus crosses each cut either way, and the count there stays the same. The channels between the pairs carry no signal wiring, since all buses run in the spine.
+E2 must stay south of the crossbar band. At the centre line, the E1 to E2 bus (304) would run through the band beside the south pair's returning E2 to E3 bus, for 2,594 nets (90% of the usable tracks). The floorplan check takes the band as the span of the copies' ``rd_`` and ``lane_`` pins, which in run clean-8 runs from y = 178.08 to 248.76 um, 35.3 um on each side of the centre line. All 304 E2 registers lie south of it, the northmost at y = 118.8 um. With E2 that far south, the E1 to E2 bus leaves the cuts north of it, and the E2 to E3 buses run the longer way instead. The output register also sits further south than assumed (Pipeline), but north of the capture register the 787-bit output bus crosses each cut either way, and the count there stays the same. The channels between the pairs carry no signal wiring, since all buses run in the spine.
 
 Die
 ~~~
 
-The die is two partitions and the spine wide and two partitions and the channel high. The outline was frozen from the floorplan of run top-2, whose partition outline of 208.440 um came from the first synthesis with three sets, and sign-off and the hand-off check hold the slice to it. The partition of run part-9 is 0.54 um lower, so the die of run top-7 is 1.08 um lower and lies inside the frozen outline.
+The die is two partitions and the spine wide and two partitions and the channel high. The outline was frozen from the floorplan of run top-2, whose partition outline of 208.440 um came from the first synthesis with three sets, and sign-off and the hand-off check hold the slice to it. The partition of run clean-8 is 0.54 um lower, so its die is 1.08 um lower and lies inside the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -973,7 +973,7 @@ The die is two partitions and the spine wide and two partitions and the channel 
    * - figure
      - derivation
      - frozen (run top-2)
-     - built (run top-7)
+     - built (run clean-8)
    * - width
      - 2 partitions + spine + 0.432 um at each side
      - 368.928 um
@@ -1003,7 +1003,7 @@ The die is two partitions and the spine wide and two partitions and the channel 
      - 157,982 um2
      - 157,584 um2
 
-.. list-table:: Partition placement in run top-7 (lower-left corner of each copy)
+.. list-table:: Partition placement in run clean-8 (lower-left corner of each copy)
    :header-rows: 1
    :widths: 22 20 58
 
@@ -1071,7 +1071,7 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - 24-bit prefix adder, 2-to-1 set mux with its 768-bit select fan-out
      - about 650 ps
    * - E10 to E11
-     - pool group, 350 ps inside the partition and the remaining 561 ps in the spine for the mux tree and the capture register
+     - pool group, 350 ps inside the partition and the remaining 561 ps in the spine for the mux tree and the capture register, except ``pool_valid`` with 275 ps and 636 ps
      - 911 ps budget
    * - ``pool_grant``
      - spine register to the full flags and the E10 set select, 350 ps in the spine and 561 ps inside the partition
@@ -1083,48 +1083,48 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - output register and port wire, the consumer takes 470 ps
      - 441 ps budget
 
-The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top took only 264 ps from the south partition's pins to the capture register, so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 149 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register. Counted from the clock arrival that the partition's budgets use, the spine missed its 561 ps on ``pool_valid`` in every copy, by up to 66 ps, while the partition kept at least 87 ps of its 350 ps. ``pool_valid`` now has 275 ps inside the partition and 636 ps in the spine.
+The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top of that time took only 264 ps from the south partition's pins to the capture register (the record of the partition's placement runs), so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 149 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register. Counted from the clock arrival that the partition's budgets use, the spine missed its 561 ps on ``pool_valid`` in every copy, by up to 66 ps, while the partition kept at least 87 ps of its 350 ps. ``pool_valid`` now has 275 ps inside the partition and 636 ps in the spine.
 
-Flat timing of runs part-9 and top-7 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
+Flat timing of run clean-8 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 
 The partition's input budgets assume each input driven by a ``BUFx2`` with no wire, and the partition's timing views give its inputs scalar constraints taken at that slew. Run clean-4 (commit 29c8326), whose partition puts an HB delay cell on 574 of its 593 input ports, missed the whole slice by 15.8 ps at SS on E2 to E3 write data of ``u_part3``: a spine buffer beside the E2 registers drives both north copies' pins, 156 um north, and the far end's 704 ps slew takes the HB4 cell from about 140 ps to 373 ps. Since commit 81df610 the views limit the slew at every data input to the kit's 320 ps, so that the top repairs those nets, and flat timing checks slew across the partition edge.
 
-The output side had the matching fault. The views' output tables lump the partition's wire from each output's driver to its port into the pin capacitance and leave out its resistance. In run clean-4b, 182 of the 1,080 output drivers sat more than 50 um inside the partition (up to 118 um), because the placer may put a port buffer anywhere on the line from its driver to the port at the same wire length, and flat timing read up to 355 ps of slew on top cells that such outputs drive where the top's own timing read about half. Since commit e37d4ec the global placement stage moves each output's port buffer next to its port (``flow/port_buffers.tcl``), so that the buffer drives only the top's wire, as the view describes it, and the partition's own repair sees and buffers the inner wire. Run clean-5 then missed setup by 7.8 ps on ``lane_valid``, whose input buffer sat 88 um inside the partition, so that the specification's ``BUFx2`` driver drove the inner wire; since commit ece5113 the input port buffers move next to their ports too. After placement every output driver lies within 9.9 um of its port and every input's farthest cell within 7.8 um (``clean_5.rst``). With the buffer at the port its size no longer follows the inner wire, and at the specification's 5 fF repair would leave a ``BUFx2``, which the top's load slows by up to 120 ps at SS: the top's wire and pins on a partition output measured 13 fF at the median, 26 fF at the 90th percentile and 52 fF at most in run clean-4b. The partition's repair stages therefore size its outputs for 25 fF, while its views, its final reports and sign-off keep the specification's 5 fF.
+The output side had the matching fault. The views' output tables lump the partition's wire from each output's driver to its port into the pin capacitance and leave out its resistance. In run clean-4b, 182 of the 1,080 output drivers sat more than 50 um inside the partition (up to 118 um), because the placer may put a port buffer anywhere on the line from its driver to the port at the same wire length, and flat timing read up to 355 ps of slew on top cells that such outputs drive where the top's own timing read about half. Since commit e37d4ec the global placement stage moves each output's port buffer next to its port (``flow/port_buffers.tcl``), so that the buffer drives only the top's wire, as the view describes it, and the partition's own repair sees and buffers the inner wire. Run clean-5 then missed setup by 7.8 ps on ``lane_valid``, whose input buffer sat 88 um inside the partition, so that the specification's ``BUFx2`` driver drove the inner wire; since commit ece5113 the input port buffers move next to their ports too. In run clean-8 every output driver lies within 9.7 um of its port after placement and within 10.4 um in the final database, and every input's farthest cell within 8.0 and 11.3 um. With the buffer at the port its size no longer follows the inner wire, and at the specification's 5 fF repair would leave a ``BUFx2``, which the top's load slows by up to 120 ps at SS: the top's wire and pins on a partition output measured 13 fF at the median, 26 fF at the 90th percentile and 52 fF at most in run clean-4b. The partition's repair stages therefore size its outputs for 25 fF, while its views, its final reports and sign-off keep the specification's 5 fF.
 
-.. list-table:: Worst setup slack at SS as built (ps)
+.. list-table:: Worst setup slack at SS as built, run clean-8 (ps)
    :header-rows: 1
    :widths: 54 16 30
 
    * - path
      - slack
-     - run and report
-   * - whole slice, E8 to E9 (``u_lane.mult_e8`` to ``u_lane.product_e9``)
-     - +2.0
-     - part-9 and top-7, flat timing
+     - report
+   * - whole slice
+     - +5.6
+     - flat timing
    * - every stage from the index port to the lane input, for each of the 16 pairs (worst at E5 to E6 in every pair)
-     - +18.4
-     - part-9 and top-7, flat timing
+     - +11.7
+     - flat timing
    * - E10 accumulate (``u_lane.operand_select`` to the set sums)
-     - +6.0 and +5.2
-     - part-9 and part-10, the partition's final report
-   * - pool group at the partition's pins, against its 350 ps
-     - +4.0 and +9.1
-     - part-9 and part-10, sign-off
-   * - ``pool_valid`` of ``u_part0`` to the capture register (E11)
-     - +32.4
-     - top-7, the top's final report
+     - +5.6
+     - the partition's sign-off
+   * - pool group at the partition's pins, against its 350 ps (275 ps for ``pool_valid``)
+     - +15.2
+     - the partition's sign-off
+   * - ``pool_valid`` to the capture register (E11), worst copy (``u_part0``)
+     - +44.6
+     - flat timing, through the copies' pins
    * - worst path of the top, E6 to E7 (``u_sideband`` to ``u_crossbar``)
-     - +32.1
-     - top-7, sign-off
+     - +14.1
+     - the top's sign-off
 
-Hold at FF is thinnest at +6.2 ps over the whole slice in flat timing, +6.6 ps in the top's sign-off and +1.0 ps in the partition's sign-off of run part-10.
+Hold at FF is thinnest at +5.2 ps over the whole slice in flat timing, +5.8 ps in the top's sign-off and +12.8 ps in the partition's sign-off of run clean-8.
 
 The two paths that the requirements name as single-cycle, the SRAM read into E5 and the accumulate at E10, close with little to spare, and the E8 to E9 estimate was low. In run part-9 that path takes 836 ps from the launching clock pin to the product register. Of that, 143 ps is the buffer tree that carries one multiplicity bit to its 59 loads, and the capture clock arrives 65 ps before the launch clock. The south pair's pool path through the spine, which the placed top had put at 264 ps, took 495 ps from the ``pool_valid`` pin of ``u_part0`` to the capture register in run top-7, and 519 ps from that pin and 579 ps from the pin of ``u_part1`` in run clean-6.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition is closed alone, so each port group gets a share of the cycle, measured from the clock edge at the mean register arrival. Every port but the pool group is registered inside the partition, and there each side gets half the period. The budgets must hold in all four placements, mirrored ones included.
+The partition is closed alone, so each port group gets a share of the cycle, measured from the clock edge at the mean register arrival. Every port but the shown set and ``pool_grant`` is registered inside the partition, and there each side gets half the period. Where the routed top of run clean-6 showed that the spine needed more than its half, the partition keeps less (``req_wdata``, ``csr_addr`` and ``scan_out`` in the ``func`` mode). The read outputs, ``pool_filled`` and the shown set's data, tag and error bits are held 40 ps after the partition's clock, because the spine captures them up to 37 ps after the partition's mean arrival. The budgets must hold in all four placements, mirrored ones included.
 
 .. list-table::
    :header-rows: 1
@@ -1136,36 +1136,66 @@ The partition is closed alone, so each port group gets a share of the cycle, mea
      - partition's share
      - spine's share
      - flat setup / hold, worst of four placements (ps)
-   * - ``req_``, ``lane_``, ``csr_`` inputs, ``core_rst_n``
+   * - ``req_valid``, ``req_write``, ``req_row``, ``lane_``, ``csr_valid``, ``csr_write``, ``csr_wdata``, ``core_rst_n``, ``scan_en``, ``scan_in``
      - in
-     - 470 ps
-     - 441 ps
-     - 470 ps
-     - +139.5 / +30.1
-   * - ``rd_``, ``csr_rdata``, ``pool_filled``
+     - 470.5 ps
+     - 440.5 ps
+     - 470.5 ps
+     - +75.7 / +37.2
+   * - ``req_wdata``
+     - in
+     - 556 ps
+     - 355 ps
+     - 556 ps
+     - +91.5 / +86.9
+   * - ``csr_addr``
+     - in
+     - 486 ps
+     - 425 ps
+     - 486 ps
+     - +176.5 / +116.5
+   * - ``csr_rdata``
      - out
-     - 470 ps
-     - 470 ps
-     - 441 ps
-     - +132.7 / +45.0
-   * - ``pool_valid``, ``pool_data``, ``pool_bag``, ``pool_error``
+     - 440.5 ps
+     - 440.5 ps
+     - 470.5 ps
+     - +235.4 / +112.5
+   * - ``rd_``, ``pool_filled``
      - out
-     - 350 ps
+     - 440.5 ps, held 40 ps after the clock
+     - 440.5 ps
+     - 470.5 ps
+     - +139.2 / +77.7
+   * - ``scan_out``, ``func`` mode
+     - out
+     - 260 ps
+     - 260 ps
+     - 651 ps
+     - +114.4 / +103.2
+   * - ``pool_data``, ``pool_bag``, ``pool_error``
+     - out
+     - 350 ps, held 40 ps after the clock
      - 350 ps
      - 561 ps
-     - +54.4 / +39.4
+     - +236.3 / +28.7
+   * - ``pool_valid``
+     - out
+     - 275 ps
+     - 275 ps
+     - 636 ps
+     - +44.6 / +121.9
    * - ``pool_grant``
      - in
      - 350 ps
      - 561 ps
      - 350 ps
-     - +91.0 / +82.9
+     - +87.2 / +96.6
 
 The shares of each row add up to the period less the 30 ps uncertainty. In the ``shift`` mode all ports get half the 10 ns period each way. The budgets are set in the partition's SDC, and the partition's sign-off configuration holds the SDC to them.
 
-Flat timing across both levels decides whether the budgets hold in the slice. The last column gives the worst setup slack at SS and hold slack at FF of the paths through each group's pins in the ``func`` mode, over the four copies of run top-7 on run part-9. The thinnest are ``pool_valid`` in ``u_part0`` for setup and ``lane_row`` in ``u_part0`` for hold. The integration notes (Partition port budgets) give every group and copy.
+Flat timing across both levels decides whether the budgets hold in the slice. The last column gives the worst setup slack at SS and hold slack at FF of the paths through each group's pins in the ``func`` mode, over the four copies of run clean-8. Setup through ``scan_in`` is not constrained in that mode. The thinnest are ``pool_valid`` in ``u_part0`` for setup (+44.6 ps) and ``pool_data`` in ``u_part3`` for hold (+28.7 ps). The integration notes (Partition port budgets) give every group and copy.
 
 Estimates and measured figures
 ------------------------------
 
-The estimates in this plan come from counting the registers and buses of the pipeline, from the kit's LEF and Liberty, or from the requirements, and each derivation is kept beside the figure that the build gives. The measured figures name their runs. Run part-9 is the partition of the last complete build, run part-10 the same partition rebuilt from the clock tree with the port-register fix, and run top-7 the top built on the views of run part-9. Figures on paths through the SRAMs rest on their typical-only timing views with a 10% derate and remain estimates.
+The estimates in this plan come from counting the registers and buses of the pipeline, from the kit's LEF and Liberty, or from the requirements, and each derivation is kept beside the figure that the build gives. The measured figures name their runs. Run clean-8, one ``make signoff`` from a clean checkout of commit c090f8d, is the build of release 1.2, and the as-built figures come from it. Figures of earlier runs (part-9, part-10, top-7 and the clean builds before run clean-8) stay where they explain a decision. Figures on paths through the SRAMs rest on their typical-only timing views with a 10% derate and remain estimates.
