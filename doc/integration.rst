@@ -389,6 +389,7 @@ Open items
 
 - Release 1.2 delivers the hand-off of run clean-8, release 1.1 delivered that of run clean-6, and release 1.0 the views of run clean-2, whose partition's final database read 58.1% utilisation against the 56% target with its 2-point tolerance, whose views carry no slew limit on their inputs, and whose flat netlist reads 389 slew violators at SS on the nets that cross the partition edge. The hand-offs of runs clean-6 (commit ece5113) and clean-8 (commit c090f8d) have the input slew limit, a partition buffer next to every port and no flat slew violator.
 - In the views of runs up to clean-4b, the output transition tables lump the partition's wire from each output driver to its port into the pin capacitance: 182 of the 1,080 output ports had their driver more than 50 um inside (up to 118 um), and on six top nets that such outputs drive, flat timing read up to 355 ps of slew at SS where the top's timing with the views read about half (run clean-4b). The partition of commit ece5113 puts a buffer next to every port (Partition port budgets).
+- In the routed top of run clean-8 the spine's side of two partition budgets is short, while the flat slack through the pins stays positive: ``pool_valid`` by 27.3 ps in ``u_part0`` and 4.1 ps in ``u_part2`` of its 636 ps, and ``csr_wdata`` by 40.5 and 38.7 ps in the north copies of its half period (Partition port budgets). The budgets were moved once, from the routed top of run clean-6, and the top's own repair follows the partition's real arrival rather than its budget, so the spine's side moves with each build.
 - The SRAM views are typical only and the macros have no layout (Views).
 - The bumps are an assumption of the IR analysis until the chip's bump map is known. Another bump map needs ``make bumps`` and a new IR run.
 - Sign-off DRC ran on sampled windows (319 of 1,591 on the top and 63 of 315 on the partition in run clean-8), and LVS traced the metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. The kit has no antenna rules. The chip's DRC and LVS of the merged GDS must cover the rest.

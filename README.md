@@ -54,6 +54,7 @@ Open (none of them a sign-off miss):
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
+- Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The split was moved once, from the routed top of run clean-6; another move needs another build.
 - Thin margins in run clean-8: the partition's setup slack is +5.6 ps at SS, the top's hold slack +5.8 ps at FF on the index inputs (+5.2 ps flat), and the partition's final utilisation 58.0% against 56% with a 2-point tolerance.
 
 ## Release 1.1
