@@ -448,3 +448,4 @@ Records:
 - the release runs of both levels on run clean-6's build (``release_1_1.rst``)
 - the clean make signoff with the moved budgets, whose partition missed its IR limit (``clean_7.rst``)
 - the clean make signoff of release 1.2 (``clean_8.rst``)
+- the release runs of both levels on run clean-8's build, and its hand-off (``release_1_2.rst``)

@@ -57,6 +57,10 @@ Open (none of them a sign-off miss):
 - Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The split was moved once, from the routed top of run clean-6; another move needs another build.
 - Thin margins in run clean-8: the partition's setup slack is +5.6 ps at SS, the top's hold slack +5.8 ps at FF on the index inputs (+5.2 ps flat), and the partition's final utilisation 58.0% against 56% with a 2-point tolerance.
 
+## Release 1.2
+
+Release 1.2 is the build of run clean-8 (commit c090f8d, record committed as 33d2c21, tag `release-1.2`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (29 checks) and on `egs_top` (30 checks), with the record check holding every figure to run clean-8, and `make handoff-timing` found every endpoint slack of the delivered SDCs equal to that of the flow's SDCs ([runs/release_1_2.rst](runs/release_1_2.rst)). Against release 1.1 it changes the hand-off as the chip reads it: plain SDCs by corner with the port reference named, a buffer next to every top port sized for a derived load, no core strap in the channels, partition budgets moved from the routed top, and the partition's M5 straps every 2.7 um. Open in the release: the typical-only SRAM views, the sampled DRC and trace-only LVS of sign-off, the assumed bumps, the spine's side of two partition budgets short in the routed top with positive flat slack, and the thin margins listed above.
+
 ## Release 1.1
 
 Release 1.1 is the build of run clean-6 (commit ece5113, record committed as 94016c4, tag `release-1.1`). `signoff run --release` on that build gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks; `lock` not applicable in the clone, passed in the project's folder), with the record check holding every figure to run clean-6 ([runs/release_1_1.rst](runs/release_1_1.rst)). Open in the release: the typical-only SRAM views behind every figure through the macros, the sampled DRC and trace-only LVS of sign-off, the assumed bumps of the IR analysis, the VDD shapes missing from the channels between the pairs, which hold no cells, and thin partition margins (setup +5.8 ps at SS, VDD drop 0.95%, utilisation 58.0%).
