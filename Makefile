@@ -43,7 +43,8 @@ TOP_BACKEND_TCL := $(BACKEND_TCL) flow/rc_egs_top.tcl
 # partition's instead, for a top placed before the partition is routed.
 TOP_VIEWS ?= $(PART)/views
 PART_VIEWS := $(TOP_VIEWS)/egs_part.lef $(foreach corner,ff tt ss,$(TOP_VIEWS)/egs_part_$(corner).lib \
-	$(TOP_VIEWS)/egs_part_$(corner)_early.lib)
+	$(TOP_VIEWS)/egs_part_$(corner)_early.lib $(TOP_VIEWS)/egs_part_$(corner)_budget.lib \
+	$(TOP_VIEWS)/egs_part_$(corner)_budget_early.lib)
 CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -54,34 +55,35 @@ TOP_CHAINS := $(shell python3 scripts/scan_chains.py egs_top)
 
 # Settings each stage reads, by level
 SYNTH_SETTINGS := VT_FLAVOURS SYNTH_VT_FLAVOURS SYNTH_PERIOD_PS
-PART_FLOORPLAN_SETTINGS := VT_FLAVOURS PART_UTILISATION PART_CELL_MARGIN PART_ASPECT
+PART_FLOORPLAN_SETTINGS := VT_FLAVOURS PART_UTILISATION PART_CELL_MARGIN PART_ASPECT PART_EXTRA_ROW_PAIRS
 PART_GLOBAL_SETTINGS := VT_FLAVOURS PART_PLACE_DENSITY PART_PORT_BUFFERS_AT_PORTS PART_REPAIR_OUTPUT_LOAD_FF
-TOP_GLOBAL_SETTINGS := VT_FLAVOURS TOP_PLACE_DENSITY TOP_PORT_BUFFERS_AT_PORTS
-PART_CTS_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_INSERTION_TARGET_PS CLOCK_PIN_SLEW_PS SETUP_MARGIN_PS \
+TOP_GLOBAL_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND TOP_PLACE_DENSITY TOP_PORT_BUFFERS_AT_PORTS
+PART_CTS_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF CLOCK_WIRE_LAYER CLOCK_BUFFERS PART_CLOCK_DUMMY_LOADS PART_INSERTION_TARGET_PS CLOCK_PIN_SLEW_PS SETUP_MARGIN_PS \
 	PART_HOLD_MARGIN_PS PART_HOLD_DELAY_CELLS
-TOP_CTS_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER CLOCK_BUFFERS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
+TOP_CTS_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND CLOCK_WIRE_LAYER CLOCK_BUFFERS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
 PART_GROUTE_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF CLOCK_WIRE_LAYER PART_ROUTE_TOP ROUTE_ADJUSTMENT PART_SLEW_MARGIN_PCT \
 	SETUP_MARGIN_PS PART_HOLD_MARGIN_PS PART_HOLD_DELAY_CELLS
-TOP_GROUTE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ROUTE_ADJUSTMENT TOP_SLEW_MARGIN_PCT \
+TOP_GROUTE_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND CLOCK_WIRE_LAYER TOP_ROUTE_TOP ROUTE_ADJUSTMENT TOP_SLEW_MARGIN_PCT \
 	SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_MAX_FANOUT TOP_MAX_DISPLACEMENT
 PART_ROUTE_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF PART_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
-TOP_ROUTE_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
+TOP_ROUTE_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND TOP_ROUTE_TOP DETAILED_ROUTE_ITERATIONS
 PART_ECO_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
-TOP_ECO_SETTINGS := VT_FLAVOURS ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
+TOP_ECO_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
 PART_RESIZE_SETTINGS := VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF CLOCK_WIRE_LAYER PART_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS \
-	ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
-TOP_RESIZE_SETTINGS := VT_FLAVOURS CLOCK_WIRE_LAYER TOP_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS \
+	ECO_GUARD_PS PART_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS PART_HOLD_DELAY_CELLS
+TOP_RESIZE_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND CLOCK_WIRE_LAYER TOP_ROUTE_TOP ECO_SLEW_MARGIN_PCT DETAILED_ROUTE_ITERATIONS \
 	TOP_MAX_DISPLACEMENT ECO_GUARD_PS TOP_ECO_HOLD_TARGET_PS ECO_SETUP_TARGET_PS
 PART_FINAL_SETTINGS := VT_FLAVOURS PART_ROUTE_TOP
-TOP_FINAL_SETTINGS := VT_FLAVOURS TOP_ROUTE_TOP
+TOP_FINAL_SETTINGS := VT_FLAVOURS TOP_BLOCK_VIEW_KIND TOP_ROUTE_TOP
 
 # Stage environments: each level's settings under the names the scripts read
 PART_ENV := env DESIGN=egs_part RESULT_DIR=$(PART) SDC=$(PART_SDC) SCAN_CHAINS="$(PART_CHAINS)"
 PART_REPAIR_ENV := REPAIR_OUTPUT_LOAD_FF=$(PART_REPAIR_OUTPUT_LOAD_FF)
 PART_ROUTE_ENV := $(PART_ENV) $(PART_REPAIR_ENV) ROUTE_TOP=$(PART_ROUTE_TOP) HOLD_MARGIN_PS=$(PART_HOLD_MARGIN_PS) \
+	PART_CLOCK_DUMMY_LOADS=$(PART_CLOCK_DUMMY_LOADS) \
 	SLEW_MARGIN_PCT=$(PART_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(PART_ECO_HOLD_TARGET_PS) \
 	HOLD_DELAY_CELLS="$(PART_HOLD_DELAY_CELLS)"
-TOP_ENV := env DESIGN=egs_top RESULT_DIR=$(TOP) SDC=$(TOP_SDC) BLOCK_VIEWS=$(TOP_VIEWS) \
+TOP_ENV := env DESIGN=egs_top RESULT_DIR=$(TOP) SDC=$(TOP_SDC) BLOCK_VIEWS=$(TOP_VIEWS) BLOCK_VIEW_KIND=$(TOP_BLOCK_VIEW_KIND) \
 	SCAN_CHAINS="$(TOP_CHAINS)" SCAN_KEEP_OFF_END="*_sync.stage_first*"
 TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
 	SLEW_MARGIN_PCT=$(TOP_SLEW_MARGIN_PCT) ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) \
@@ -90,16 +92,17 @@ TOP_ROUTE_ENV := $(TOP_ENV) ROUTE_TOP=$(TOP_ROUTE_TOP) HOLD_MARGIN_PS=$(TOP_HOLD
 # Source stamps of every stage, by level
 PART_SOURCES := \
 	$(call sources,$(PART)/synth.src,$(PART_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
-	$(call sources,$(PART)/floorplan.src,flow/floorplan_part.tcl flow/floorplan_checks.tcl flow/scan.tcl $(COMMON_TCL) \
+	$(call sources,$(PART)/floorplan.src,flow/floorplan_part.tcl flow/floorplan_checks.tcl flow/scan.tcl flow/spares.tcl $(COMMON_TCL) \
 		$(PART_SDC) $(call settings,$(PART_FLOORPLAN_SETTINGS))) \
 	$(call sources,$(PART)/pdn.src,flow/pdn_part.tcl $(COMMON_TCL) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(PART)/global.src,flow/global_place.tcl flow/port_buffers.tcl flow/scan.tcl $(COMMON_TCL) $(PART_SDC) \
+	$(call sources,$(PART)/global.src,flow/global_place.tcl flow/port_buffers.tcl flow/scan.tcl flow/spares.tcl flow/spare_cells.txt \
+		$(COMMON_TCL) $(PART_SDC) \
 		$(call settings,$(PART_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(PART_CHAINS)') \
 	$(call sources,$(PART)/shift.src,flow/check_mode.tcl $(COMMON_TCL) $(PART_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(PART)/place.src,flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(PART_SDC) \
 		$(call settings,VT_FLAVOURS PART_REPAIR_OUTPUT_LOAD_FF)) \
-	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS)) \
-	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl flow/scan_leaf.tcl flow/scan.tcl $(BACKEND_TCL) $(PART_SDC) \
+	$(call sources,$(PART)/views_placed.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py scripts/view_budget.py scripts/budget_table.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS)) \
+	$(call sources,$(PART)/cts.src,flow/cts_part.tcl flow/clock.tcl flow/scan_leaf.tcl flow/scan.tcl flow/spares.tcl $(BACKEND_TCL) $(PART_SDC) \
 		$(call settings,$(PART_CTS_SETTINGS))) \
 	$(call sources,$(PART)/groute.src,flow/groute.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_GROUTE_SETTINGS))) \
 	$(call sources,$(PART)/route.src,flow/route.tcl $(BACKEND_TCL) $(PART_SDC) $(call settings,$(PART_ROUTE_SETTINGS))) \
@@ -109,17 +112,18 @@ PART_SOURCES := \
 		$(call settings,$(PART_RESIZE_SETTINGS))) \
 	$(call sources,$(PART)/final.src,flow/final.tcl scripts/stream_gds.py scripts/gds_image.py $(BACKEND_TCL) \
 		$(PART_SDC) $(call settings,$(PART_FINAL_SETTINGS))) \
-	$(call sources,$(PART)/views.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS))
+	$(call sources,$(PART)/views.src,flow/views.tcl scripts/view_limits.py scripts/view_early.py scripts/view_budget.py scripts/budget_table.py $(COMMON_TCL) $(PART_SDC) $(call settings,VT_FLAVOURS VIEW_INPUT_MAX_TRANSITION_PS))
 
 TOP_SOURCES := \
 	$(call sources,$(TOP)/synth.src,$(TOP_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $(call settings,$(SYNTH_SETTINGS))) \
-	$(call sources,$(TOP)/floorplan.src,flow/floorplan_top.tcl flow/floorplan_checks.tcl flow/scan.tcl $(TOP_COMMON_TCL) \
+	$(call sources,$(TOP)/floorplan.src,flow/floorplan_top.tcl flow/floorplan_checks.tcl flow/scan.tcl flow/spares.tcl $(TOP_COMMON_TCL) \
 		$(TOP_SDC) $(call settings,VT_FLAVOURS)) \
 	$(call sources,$(TOP)/pdn.src,flow/pdn_top.tcl $(TOP_COMMON_TCL) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(TOP)/global.src,flow/global_place.tcl flow/port_buffers.tcl flow/scan.tcl $(TOP_COMMON_TCL) $(TOP_SDC) \
+	$(call sources,$(TOP)/global.src,flow/global_place.tcl flow/port_buffers.tcl flow/scan.tcl flow/spares.tcl flow/spare_cells.txt \
+		$(TOP_COMMON_TCL) $(TOP_SDC) \
 		$(call settings,$(TOP_GLOBAL_SETTINGS)) --setting 'SCAN_CHAINS=$(TOP_CHAINS)') \
-	$(call sources,$(TOP)/shift.src,flow/check_mode.tcl $(TOP_COMMON_TCL) $(TOP_SHIFT_SDC) $(call settings,VT_FLAVOURS)) \
-	$(call sources,$(TOP)/place.src,flow/place.tcl flow/reports.tcl $(TOP_COMMON_TCL) $(TOP_SDC) $(call settings,VT_FLAVOURS)) \
+	$(call sources,$(TOP)/shift.src,flow/check_mode.tcl $(TOP_COMMON_TCL) $(TOP_SHIFT_SDC) $(call settings,VT_FLAVOURS TOP_BLOCK_VIEW_KIND)) \
+	$(call sources,$(TOP)/place.src,flow/place.tcl flow/reports.tcl $(TOP_COMMON_TCL) $(TOP_SDC) $(call settings,VT_FLAVOURS TOP_BLOCK_VIEW_KIND)) \
 	$(call sources,$(TOP)/cts.src,flow/cts_top.tcl flow/clock.tcl flow/blocks.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) \
 		$(call settings,$(TOP_CTS_SETTINGS))) \
 	$(call sources,$(TOP)/groute.src,flow/groute.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(call settings,$(TOP_GROUTE_SETTINGS))) \
@@ -448,7 +452,7 @@ ci-early: $(PART)/4_place.odb $(PART)/views_placed/egs_part.lef $(TOP)/1_synth.v
 check-floorplan: $(PART)/4_place.odb
 	env ODB=$(PART)/4_place.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check must fail on a damaged copy
+# The same check must fail on a damaged copy, and on one with damaged spare cells
 check-floorplan-fault: $(PART)/4_place.odb
 	@mkdir -p $(CI)
 	env ODB=$(PART)/4_place.odb BAD_ODB=$(CI)/damaged.odb $(OPENROAD) tests/cases/damage_floorplan.tcl > $(CI)/damage.log 2>&1
@@ -458,6 +462,11 @@ check-floorplan-fault: $(PART)/4_place.odb
 	  "on no traced chain"; do \
 	  grep -q "$$miss" $(CI)/damaged_check.log || { echo "check-floorplan-fault: missed '$$miss'"; cat $(CI)/damaged_check.log; exit 1; }; done
 	@echo "check-floorplan-fault: the check fails on the damaged floorplan, as it must"
+	env ODB=$(PART)/4_place.odb BAD_ODB=$(CI)/spares.odb $(OPENROAD) tests/cases/damage_spares.tcl > $(CI)/damage_spares.log 2>&1 \
+	  || { tail -5 $(CI)/damage_spares.log; exit 1; }
+	$(call expect_fail,check-floorplan-fault,$(CI)/spares_check.log,\
+	  env ODB=$(CI)/spares.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "spare spare_lane_0_inv_0 is at" "spare spare_lane_0_inv_1 is INVx2_ASAP7_75t_R" "spare spare_lane_0_xor_0 .* is missing")
 
 # Own checks: what sign-off does not measure, on the final databases of both
 # levels, and each check's own test on a damaged copy. OWN_STAGE=4_place runs
@@ -492,9 +501,9 @@ endef
 .PHONY: own-checks scan-shift four-state clock-report flat-timing check-channels scan-in-loads scan-in-loads-fault \
 	scan-shift-fault four-state-fault clock-report-fault flat-timing-fault check-channels-fault check-review-fault
 
-OWN_CHECKS := scan-shift scan-in-loads four-state clock-report flat-timing check-channels
+OWN_CHECKS := scan-shift scan-in-loads four-state clock-report flat-timing budget-check check-channels
 OWN_FAULTS := scan-shift-fault scan-in-loads-fault four-state-fault clock-report-fault flat-timing-fault \
-	check-channels-fault check-review-fault
+	budget-table-fault check-channels-fault check-review-fault
 
 # Every check and every fault test, each run whatever the others gave
 own-checks:
@@ -606,22 +615,34 @@ flat-timing-fault: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	  "stream 0 bank 3 setup ss" "stream 3 bank 3 setup ss" "parasitics missing")
 
 # Partition port budgets beside the flat slack through each copy's port
-# groups, both modes, into doc/budget_table.rst. RUN names the build's run.
-.PHONY: budget-table budget-table-fault
+# groups, both modes, with the slack that each side of the copy's edge keeps
+# of its share. budget-table writes doc/budget_table.rst, and RUN names the
+# build's run. budget-check, one of the own checks, writes the table into the
+# build. Both fail where either side of a budget is short.
+.PHONY: budget-table budget-check budget-table-fault
 BUDGET := $(OWN)/egs_top/budget
+
+define budget_csvs
+	@mkdir -p $(BUDGET)
+	@for mode in func shift; do \
+	  env $(FLAT_ENV) FLAT_WORK=$(BUDGET)/flat MODE=$$mode OUT=$(BUDGET)/budget_$$mode.csv PART_VIEWS=$(TOP_VIEWS) \
+	    sta -threads 4 -no_init -no_splash -exit scripts/budget_table.tcl > $(BUDGET)/budget_$$mode.log 2>&1 \
+	    || { grep "^FAIL" $(BUDGET)/budget_$$mode.log || tail -5 $(BUDGET)/budget_$$mode.log; exit 1; }; done
+endef
 
 budget-table: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
 	@test -n "$(RUN)" || { echo "budget-table: name the build's run, e.g. make budget-table RUN=top-7"; exit 1; }
-	@mkdir -p $(BUDGET)
-	@for mode in func shift; do \
-	  env $(FLAT_ENV) FLAT_WORK=$(BUDGET)/flat MODE=$$mode OUT=$(BUDGET)/budget_$$mode.csv \
-	    sta -threads 4 -no_init -no_splash -exit scripts/budget_table.tcl > $(BUDGET)/budget_$$mode.log 2>&1 \
-	    || { grep "^FAIL" $(BUDGET)/budget_$$mode.log || tail -5 $(BUDGET)/budget_$$mode.log; exit 1; }; done
+	$(budget_csvs)
 	python3 scripts/budget_table.py --func $(BUDGET)/budget_func.csv --shift $(BUDGET)/budget_shift.csv --run $(RUN)
+
+budget-check: $(PART_NETLIST_OWN) $(TOP_NETLIST_OWN)
+	$(budget_csvs)
+	python3 scripts/budget_table.py --func $(BUDGET)/budget_func.csv --shift $(BUDGET)/budget_shift.csv \
+	  --run "in $(BUILD)" --out $(BUDGET)/budget_table.rst
 
 budget-table-fault:
 	@test -f $(BUDGET)/budget_func.csv -a -f $(BUDGET)/budget_shift.csv \
-	  || { echo "budget-table-fault: no slack CSVs, run make budget-table first"; exit 1; }
+	  || { echo "budget-table-fault: no slack CSVs, run make budget-check first"; exit 1; }
 	@mkdir -p $(OWN)/fault
 	python3 tests/cases/damage_budget_csv.py $(BUDGET)/budget_func.csv $(OWN)/fault/budget_func.csv pool_grant req_row
 	$(call expect_fail,budget-table-fault,$(OWN)/fault/budget_table.log,\
@@ -629,6 +650,54 @@ budget-table-fault:
 	  --run fault --out $(OWN)/fault/budget_table.rst,\
 	  "budget of pool_grant has no slack row" "setup slack 'INF' is not a number" \
 	  "without the arrival at the copy's edge")
+	python3 tests/cases/short_budget_csv.py $(BUDGET)/budget_shift.csv $(OWN)/fault/budget_shift.csv csr_wdata u_part2
+	$(call expect_fail,budget-table-fault,$(OWN)/fault/budget_short.log,\
+	  python3 scripts/budget_table.py --func $(BUDGET)/budget_func.csv --shift $(OWN)/fault/budget_shift.csv \
+	  --run fault --out $(OWN)/fault/budget_short.rst,\
+	  "short side  csr_wdata u_part2 shift setup" "sides short of their share")
+
+# Cell area of both levels by stage and origin into doc/area_table.rst, or
+# into AREA_OUT, from one OpenROAD session a stage. RUN names the build's run.
+.PHONY: area-table area-table-fault
+AREA := $(BUILD)/area_table
+AREA_STAGES := 1_synth.v 2_floorplan.odb 4_1_global.odb 4_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb \
+	5_eco.odb 5_resize.odb 6_final.odb
+AREA_DUMP = env DESIGN=$(1) STAGE_FILE=$(2) BLOCK_LEFS=$(TOP_VIEWS)/egs_part.lef OUT=$(3) \
+	$(OPENROAD) -threads 1 scripts/area_table.tcl
+
+area-table:
+	@test -n "$(RUN)" || { echo "area-table: name the build's run, e.g. make area-table RUN=clean-8"; exit 1; }
+	@for level in egs_part egs_top; do mkdir -p $(AREA)/$$level; for stage in $(AREA_STAGES); do \
+	  dump=$(AREA)/$$level/$${stage%.*}; \
+	  $(call AREA_DUMP,$$level,$(BUILD)/$$level/$$stage,$$dump.tsv) > $$dump.log 2>&1 \
+	    || { grep "^FAIL" $$dump.log || tail -5 $$dump.log; exit 1; }; done; done
+	python3 scripts/area_table.py --work $(AREA) --build $(BUILD) --run $(RUN) $(if $(AREA_OUT),--out $(AREA_OUT))
+
+# The table must refuse a missing stage database or dump, a cell that no rule
+# covers, and a total that differs from the flow's own Design area line
+AREA_FAULT := $(AREA)/fault
+AREA_FAULT_TABLE = python3 scripts/area_table.py --work $(AREA_FAULT) --build $(1) --run fault --levels egs_part \
+	--out $(AREA_FAULT)/area_table.rst
+
+area-table-fault:
+	@test -f $(AREA)/egs_part/6_final.tsv || { echo "area-table-fault: no stage dumps, run make area-table first"; exit 1; }
+	@rm -rf $(AREA_FAULT) && mkdir -p $(AREA_FAULT)/egs_part $(AREA_FAULT)/build/egs_part
+	$(call expect_fail,area-table-fault,$(AREA_FAULT)/missing.log,\
+	  $(call AREA_DUMP,egs_part,$(PART)/5_missing.odb,$(AREA_FAULT)/missing.tsv),"stage file .*5_missing.odb does not exist")
+	cp $(AREA)/egs_part/*.tsv $(AREA_FAULT)/egs_part/
+	mv $(AREA_FAULT)/egs_part/5_eco.tsv $(AREA_FAULT)/5_eco.tsv
+	$(call expect_fail,area-table-fault,$(AREA_FAULT)/no_stage.log,$(call AREA_FAULT_TABLE,$(BUILD)),"the dump of stage 5_eco")
+	mv $(AREA_FAULT)/5_eco.tsv $(AREA_FAULT)/egs_part/5_eco.tsv
+	env ODB=$(PART)/4_cts.odb BAD_ODB=$(AREA_FAULT)/unplanned.odb $(OPENROAD) tests/cases/damage_area.tcl \
+	  > $(AREA_FAULT)/damage_area.log 2>&1 || { tail -5 $(AREA_FAULT)/damage_area.log; exit 1; }
+	$(call AREA_DUMP,egs_part,$(AREA_FAULT)/unplanned.odb,$(AREA_FAULT)/egs_part/4_cts.tsv) > $(AREA_FAULT)/unplanned_dump.log 2>&1
+	$(call expect_fail,area-table-fault,$(AREA_FAULT)/unplanned.log,$(call AREA_FAULT_TABLE,$(BUILD)),\
+	  "4_cts: no rule covers 1 of the new cells" "for example unplanned_0")
+	cp $(AREA)/egs_part/4_cts.tsv $(AREA_FAULT)/egs_part/
+	cp -r $(PART)/logs $(PART)/reports $(AREA_FAULT)/build/egs_part/
+	sed -i -E 's/^Design area ([0-9]+)/Design area 1\1/' $(AREA_FAULT)/build/egs_part/reports/cts_cells.txt
+	$(call expect_fail,area-table-fault,$(AREA_FAULT)/flow_line.log,$(call AREA_FAULT_TABLE,$(AREA_FAULT)/build),\
+	  "4_cts: .* um2. the flow's Design area reads 1[0-9]* um2")
 
 # Channels, the spine, E2 against the crossbar band and top M6 straps
 check-channels:
@@ -642,7 +711,8 @@ check-channels-fault:
 	  env ODB=$(OWN)/fault/channel.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "west channel between the pairs .* limit" "east channel between the pairs .* limit")
 
-# E2 against the crossbar band, top M6 straps against the partition pins, and grid straps by rail
+# E2 against the crossbar band, top M6 straps against the partition pins, grid straps by rail, and
+# the spare cells
 check-review-fault:
 	@mkdir -p $(OWN)/fault
 	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/e2.odb $(OPENROAD) tests/cases/damage_e2.tcl \
@@ -660,6 +730,12 @@ check-review-fault:
 	$(call expect_fail,check-review-fault,$(OWN)/fault/grid_check.log,\
 	  env ODB=$(OWN)/fault/grid.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "M5 straps in the spine: VDD [0-9]*" "M6 straps in the west channel: VDD 1")
+	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/spares.odb $(OPENROAD) tests/cases/damage_spares.tcl \
+	  > $(OWN)/fault/damage_spares.log 2>&1 || { tail -5 $(OWN)/fault/damage_spares.log; exit 1; }
+	$(call expect_fail,check-review-fault,$(OWN)/fault/spares_check.log,\
+	  env ODB=$(OWN)/fault/spares.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "spare spare_crossbar_0_inv_0 is at" "spare spare_crossbar_0_inv_1 is INVx2_ASAP7_75t_R" \
+	  "spare spare_crossbar_0_xor_0 .* is missing")
 
 # Floorplan note: its tables from the final databases of both levels
 .PHONY: floorplan-note floorplan-note-fault
@@ -707,17 +783,30 @@ ir-split-fault:
 SIGNOFF := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-part signoff-top check-floorplan-final handoff bumps bumps-check
+.PHONY: signoff signoff-part signoff-top check-floorplan-final handoff handoff-record-fault bumps bumps-check
 
 # $(call step,NAME,TARGETS): run make on TARGETS and note NAME if it fails
 step = { echo "== $(1)"; $(MAKE) --no-print-directory $(2) OWN_STAGE=6_final || failed="$$failed $(1)"; }
 
+# Build record
+# make signoff notes the commit and the state of the tree before it builds,
+# and the sums of the final databases once both levels are built. A stage is
+# redone whenever the content of its inputs changes, so every result then
+# matches that commit. make handoff names the commit from this record, and
+# refuses a build whose record is missing or whose databases changed since.
+BUILD_RECORD := $(BUILD)/build_record.txt
+FINAL_DATABASES := $(foreach level,$(PART) $(TOP),$(level)/6_final.odb $(level)/6_final.def)
+
 signoff:
 	@mkdir -p $(SIGNOFF); failed=""; \
+	commit=$$(git rev-parse HEAD) || { echo "signoff: no git commit to record"; exit 1; }; \
+	{ echo "commit $$commit"; git status --porcelain | grep -q . && echo "tree dirty" || echo "tree clean"; \
+	  git status --porcelain | sed 's/^/changed /'; } > $(BUILD_RECORD); \
 	$(call step,partition,final-part views-part); \
 	{ $(call step,signoff-part,signoff-part) > $(SIGNOFF)/signoff-part.out 2>&1; echo "$$failed" > $(SIGNOFF)/signoff-part.failed; } & \
 	$(call step,top,final-top place-top); \
 	wait; failed="$$failed $$(cat $(SIGNOFF)/signoff-part.failed)"; cat $(SIGNOFF)/signoff-part.out; \
+	sha256sum $$(ls $(FINAL_DATABASES) 2>/dev/null) >> $(BUILD_RECORD); \
 	{ $(call step,signoff-top,signoff-top) > $(SIGNOFF)/signoff-top.out 2>&1; echo "$$failed" > $(SIGNOFF)/signoff-top.failed; } & \
 	$(call step,own-checks,own-checks); \
 	$(call step,check-floorplan-final,check-floorplan-final); \
@@ -768,6 +857,11 @@ handoff:
 	  test -f $${pair%%:*} || missing="$$missing $${pair%%:*}"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing, run make signoff first:"; \
 	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
+	@grep -q "^commit [0-9a-f]\{40\}$$" $(BUILD_RECORD) && grep -q "^tree " $(BUILD_RECORD) \
+	  && test $$(grep -c -E "^[0-9a-f]{64}  .*/6_final.odb$$" $(BUILD_RECORD)) = 2 \
+	  || { echo "handoff: no complete build record in $(BUILD_RECORD), so the build commit is unknown; run make signoff"; exit 1; }
+	@grep -E "^[0-9a-f]{64}  " $(BUILD_RECORD) | sha256sum -c --quiet --strict - \
+	  || { echo "handoff: the final databases differ from those that make signoff built"; exit 1; }
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit to record"; exit 1; }; \
 	tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo dirty); \
 	rm -rf $(HANDOFF) $(HANDOFF_SDC_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_SDC_WORK) && \
@@ -789,9 +883,32 @@ handoff:
 	    --out $(HANDOFF) --commit $$(git rev-parse --short $$commit) --tree $$tree \
 	    || { echo "handoff: SDC of $$level $$mode failed"; grep -h -E "^(FAIL|Error)" $(HANDOFF_SDC_WORK)/*.log; rm -rf $(HANDOFF); exit 1; }; \
 	done; done; \
-	cd $(HANDOFF) && { echo "# Raichur-EGS hand-off views and their SHA-256"; \
-	  echo "# commit $$commit, tree $$tree"; sha256sum $$(ls | grep -vx MANIFEST.txt); } > MANIFEST.txt && \
-	echo "handoff: $$(ls | wc -l) files in $(HANDOFF), commit $$commit, tree $$tree"
+	built=$$(sed -n 's/^commit //p' $(BUILD_RECORD)); \
+	sdc_state=$$(git diff --quiet $$built -- flow/sdc 2>/dev/null && echo "as built" || echo "changed since the build"); \
+	{ echo "# Raichur-EGS hand-off views and their SHA-256"; \
+	  echo "# built from commit $$built, tree $$(sed -n 's/^tree //p' $(BUILD_RECORD))"; \
+	  sed -n 's/^changed /#   changed at build: /p' $(BUILD_RECORD); \
+	  echo "# recorded at commit $$commit, tree $$tree, flow SDCs $$sdc_state"; \
+	  echo "# final databases of the build, not delivered (paths under the build folder):"; \
+	  grep -E "^[0-9a-f]{64}  " $(BUILD_RECORD) | sed 's|  $(BUILD)/|  |; s/^/#   /'; } > $(HANDOFF)/MANIFEST.txt && \
+	cd $(HANDOFF) && sha256sum $$(ls | grep -vx MANIFEST.txt) >> MANIFEST.txt && \
+	echo "handoff: $$(ls | wc -l) files in $(HANDOFF), built from $$built, recorded at $$commit, tree $$tree"
+
+# make handoff must refuse a build without its record, and one whose final
+# database changed after the record was written
+RECORD_FAULT := $(BUILD)/record_fault
+RECORD_FAULT_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff \
+	HANDOFF=$(RECORD_FAULT)/handoff HANDOFF_SDC_WORK=$(RECORD_FAULT)/handoff_sdc
+
+handoff-record-fault:
+	@rm -rf $(RECORD_FAULT) && mkdir -p $(RECORD_FAULT)
+	$(call expect_fail,handoff-record-fault,$(RECORD_FAULT)/missing.log,\
+	  $(RECORD_FAULT_MAKE) BUILD_RECORD=$(RECORD_FAULT)/no_record.txt,"build commit is unknown")
+	awk '!done && /^[0-9a-f]{64}  /{$$0 = (/^0/ ? "1" : "0") substr($$0, 2); done = 1} {print}' \
+	  $(BUILD_RECORD) > $(RECORD_FAULT)/changed.txt
+	! cmp -s $(BUILD_RECORD) $(RECORD_FAULT)/changed.txt
+	$(call expect_fail,handoff-record-fault,$(RECORD_FAULT)/changed.log,\
+	  $(RECORD_FAULT_MAKE) BUILD_RECORD=$(RECORD_FAULT)/changed.txt,"differ from those that make signoff built")
 
 # Flat timing on the hand-off files themselves, both modes, after a check of
 # their sums against the manifest, and the GDS held to the frozen outline.

@@ -21,11 +21,20 @@ proc read_corners {{corners {ss ff}}} {
       read_liberty -corner $corner $file
     }
     foreach folder [block_view_folders] {
-      foreach file [glob -nocomplain $folder/*_$corner.lib] {
+      foreach file [glob -nocomplain $folder/*_$corner[block_view_kind].lib] {
         read_liberty -corner $corner $file
       }
     }
   }
+}
+
+# BLOCK_VIEW_KIND _budget picks the views that hold each port to its budget
+# where that is later than the block's own timing.
+proc block_view_kind {} {
+  if {[info exists ::env(BLOCK_VIEW_KIND)]} {
+    return $::env(BLOCK_VIEW_KIND)
+  }
+  return ""
 }
 
 proc block_view_folders {} {
@@ -118,14 +127,40 @@ proc read_constraints {sdc} {
 proc check_unconstrained {label} {
   global report_dir
   set file $report_dir/check_setup_$label.txt
-  check_setup -verbose > $file
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks > $file
   set channel [open $file]
   set text [string trim [read $channel]]
   close $channel
   if {$text ne ""} {
     utl::error FLW 3 "check_setup is not clean ($label), see $file:\n[join [lrange [split $text \n] 0 20] \n]"
   }
-  puts "check_setup $label: clean, no unconstrained endpoint"
+
+  # Unclocked registers
+  # A spare flop holds its clock pin on a tie cell until a metal change
+  # connects it, so the timer lists it as unclocked. Only spare flops may be.
+  set file $report_dir/check_setup_${label}_no_clock.txt
+  check_setup -verbose -no_clock > $file
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set spare_pins 0
+  set unclocked {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+      continue
+    }
+    if {[regexp {^spare_\w+_flop/CLK$} $line]} {
+      incr spare_pins
+    } else {
+      lappend unclocked $line
+    }
+  }
+  if {[llength $unclocked]} {
+    utl::error FLW 5 "check_setup is not clean ($label), see $file:\n[join [lrange $unclocked 0 20] \n]"
+  }
+  puts "check_setup $label: clean, no unconstrained endpoint, no unclocked register but $spare_pins spare flops"
 }
 
 # Every supply pin of every instance must be on a supply net

@@ -18,6 +18,9 @@ export SYNTH_PERIOD_PS ?= 941
 export PART_UTILISATION ?= 0.56
 export PART_CELL_MARGIN ?= 1.20
 export PART_ASPECT ?= 1.45
+# One row pair more than the utilisation gives, which the frozen outline
+# (143.856 x 208.440 um) still holds, for the spare cells
+export PART_EXTRA_ROW_PAIRS ?= 1
 
 # Global placement
 # The spine holds about 4,000 um2 of cells in about 34,000 um2, so at the
@@ -26,6 +29,12 @@ export PART_ASPECT ?= 1.45
 # global route of run top-3 kept 29 overflowing edges there after 50 rounds.
 export PART_PLACE_DENSITY ?= 0.60
 export TOP_PLACE_DENSITY ?= 0.30
+
+# Partition views the top reads
+# _budget: each port held to the partition SDC's budget where that is later
+# than the partition's own timing, so that the spine keeps its side of every
+# budget in all four copies and not only what the partition leaves unused
+export TOP_BLOCK_VIEW_KIND ?= _budget
 
 # Output port buffers moved next to their ports after global placement (see
 # flow/port_buffers.tcl). In run clean-4b the partition's output buffers sat
@@ -54,6 +63,11 @@ export PART_REPAIR_OUTPUT_LOAD_FF ?= 25
 # four buffer levels and a clock gate level, about 305 ps at SS.
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder's dummy loads only even out leaf loads. In run clean-8
+# they were 439 cells (53.9 um2). Without them the tree of run part-13 kept
+# its port registers within 33.7 ps of the mean at SS, against 32.0 ps with
+# them in run part-12 (limit 47.05 ps).
+export PART_CLOCK_DUMMY_LOADS ?= 0
 export PART_INSERTION_TARGET_PS ?= 320
 # Clock pin slew at SS, placement estimate, over which a register's clock
 # wire gets a buffer half way (flow/clock.tcl); the specification's limit is

@@ -11,8 +11,12 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set stand_ins [place_stand_in_sinks [[ord::get_db_block] findNet core_clk] DFFHQNx1_ASAP7_75t_$primary_tag]
+set tree_options {}
+if {!$::env(PART_CLOCK_DUMMY_LOADS)} {
+  lappend tree_options -dont_use_dummy_load
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$tree_options
 replace_stand_in_sinks $stand_ins [lindex $::env(CLOCK_BUFFERS) 1]
 
 # Port budgets now count from the tree's mean arrival

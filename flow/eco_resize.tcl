@@ -1,4 +1,4 @@
-# Slew and capacitance repair on the extracted wires, with incremental routing
+# Slew, capacitance and hold repair on the extracted wires, with incremental routing
 source flow/common.tcl
 source flow/reports.tcl
 source flow/backend.tcl
@@ -35,6 +35,23 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+
+# Hold cells
+# A swap cannot slow a path whose cells are already of the slowest flavour.
+# In run clean-8 the top's idx_data[89] kept +5.4 ps against the 8 ps target
+# through two RVT buffers, and a trial on its views read -2.9 ps, so the hold
+# misses left get delay cells here and are routed with the rest.
+set delay_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  foreach pattern $::env(HOLD_DELAY_CELLS) {
+    lappend delay_cells {*}[get_lib_cells $pattern]
+  }
+  unset_dont_use $delay_cells
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET_PS) -setup_margin $::env(ECO_GUARD_PS) -repair_tns 100
+if {[llength $delay_cells]} {
+  set_dont_use $dont_use_cells
+}
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -31,6 +31,7 @@ set row_pair 0.54
 set width_step 0.432
 set height [expr {$row_pair * round(sqrt($core_target * $aspect) / $row_pair)}]
 set width [expr {$width_step * ceil($core_target / $height / $width_step)}]
+set height [expr {$height + $row_pair * $::env(PART_EXTRA_ROW_PAIRS)}]
 
 # The die keeps a margin round the core, so that the edge rows' rails lie
 # wholly inside it and reach their vias.

@@ -24,6 +24,10 @@ if {$::env(PORT_BUFFERS_AT_PORTS)} {
 }
 estimate_parasitics -placement
 
+# Spare cells, fixed from here on
+source flow/spares.tcl
+insert_spare_cells
+
 # Checks
 check_unconstrained global_place
 report_design_area

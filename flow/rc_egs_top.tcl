@@ -21,7 +21,7 @@ foreach folder [block_view_folders] {
     if {[sta::find_scene $corner] eq "NULL"} {
       continue
     }
-    foreach file [glob -nocomplain $folder/*_${corner}_early.lib] {
+    foreach file [glob -nocomplain $folder/*_${corner}[block_view_kind]_early.lib] {
       read_liberty -corner $corner -min $file
     }
   }

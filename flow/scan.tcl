@@ -1,5 +1,7 @@
 # Scan flops and chains, by odb
 
+source flow/spares.tcl
+
 # Each plain flop becomes the scan flop of the same size and flavour. SDFH has
 # only QN, like the DFFHQN that synthesis maps to, so the data polarity holds.
 # The kit's swap refuses masters with different pins, so the scan flop is a
@@ -83,7 +85,7 @@ proc stitch_scan_chains {clock_port chain_bits {keep_off_end {}}} {
   set band [dbu 10.0]
   set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     if {[clock_source [$inst findITerm CLK]] ne $clock_port} {

@@ -143,7 +143,7 @@ proc restitch_scan_chains_by_leaf {clock_port chain_bits} {
   array set leaf_flops {}
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]

@@ -35,6 +35,31 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
+# Mean insertion of the registers from the clock pin, late and early, with
+# the derates: the SDC's port delays count from the reference register's
+# late arrival for setup and its early arrival for hold.
+set insertion {late 0.0 early 0.0}
+if {[info exists ::clock_tree_built]} {
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} name {late early} {
+      dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+        if {[lindex $key 1] eq $corner} {
+          dict lappend sums $name [expr {1e12 * $time}]
+        }
+      }
+    }
+  }
+  foreach name {late early} {
+    if {![dict exists $sums $name]} {
+      utl::error FLW 90 "no $name clock arrival at the registers"
+    }
+    set times [dict get $sums $name]
+    dict set insertion $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+}
+
 # Early view
 # write_timing_model takes each output's latest arrival, so a view read for
 # hold would keep data late at the top by up to 130 ps on the pool outputs
@@ -61,3 +86,13 @@ close $channel
 exec python3 scripts/view_early.py $view_dir/${design}_$corner.lib $arrivals_file \
   $view_dir/${design}_${corner}_early.lib >@ stdout
 
+# Budget views
+# The top is also timed and repaired against the partition SDC's port
+# budgets, counted from the copy's clock pin plus the mean insertion.
+set channel [open $view_dir/${design}_${corner}_insertion.txt w]
+puts $channel [format "core_clk late %.1f early %.1f" [dict get $insertion late] [dict get $insertion early]]
+close $channel
+exec python3 scripts/view_budget.py $view_dir/${design}_$corner.lib $view_dir/${design}_${corner}_early.lib \
+  --sdc $::env(SDC) --late-insertion-ps [dict get $insertion late] --early-insertion-ps [dict get $insertion early] \
+  --late-out $view_dir/${design}_${corner}_budget.lib \
+  --early-out $view_dir/${design}_${corner}_budget_early.lib >@ stdout

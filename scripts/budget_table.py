@@ -511,64 +511,68 @@ def main():
     if notes:
         lines += [""] + [f"- {note}" for note in notes]
 
-    mode = "func"
-    period = periods[mode]
     lines += ["",
-              f"Each ``{mode}`` budget splits the {period:g} ps period, less the {uncertainty[mode]['setup']:g} ps "
-              "setup uncertainty, between the partition and the spine. Both shares count, as the partition's own "
-              "timing does, from the clock arrival at the copy's reference register (the one nearest the mean "
-              "clock arrival of its registers), late at SS and early at FF. The worst flat path through a copy's "
-              "pins of the group is divided where it crosses the copy's edge (the partition's driver of an output, "
-              "its first cell on an input, so that the port wire counts to the spine). The side that launches "
-              "keeps its share less the path's arrival there, and the other side the rest of the flat slack, so "
-              "the two add up to the slack of the first table. The capture clock's offset from the reference, "
-              "the setup or hold time and the clock reconvergence credit fall on the capturing side. Each cell "
-              "gives setup at SS on the first line and hold at FF on the second, where the spine's share is the "
-              "-min delay.",
-              "",
-              ".. list-table:: The flat slack split at the copy's edge, partition's side / spine's side (ps)",
-              "   :header-rows: 1",
-              "   :widths: 15 7 10 10 12 12 12 12",
-              "",
-              "   * - group",
-              "     - direction",
-              "     - partition's share (ps)",
-              "     - spine's share (ps)"]
-    lines += [f"     - ``{copy}`` ({orientation})" for copy, orientation in COPIES.items()]
+              "Each budget splits the period, less the setup uncertainty, between the partition and the spine. Both "
+              "shares count, as the partition's own timing does, from the clock arrival at the copy's clock pin "
+              "plus the partition's own mean insertion from its pin, both late at SS and early at FF (the "
+              "partition's views stage measures the insertion). The worst flat path through a copy's pins of "
+              "the group is divided where it crosses the copy's edge (the partition's driver of an output, its "
+              "first cell on an input, so that the port wire counts to the spine). The side that launches keeps "
+              "its share less the path's arrival there, and the other side the rest of the flat slack, so the two "
+              "add up to the slack of the first table. The capture clock's offset from the reference, the setup "
+              "or hold time and the clock reconvergence credit fall on the capturing side. Each cell gives setup "
+              "at SS on the first line and hold at FF on the second, where the spine's share is the -min delay. "
+              "The top is timed and repaired against these budgets as well as against the partition's real "
+              "arrivals, so neither side may be short."]
     thin = []
-    for name in order:
-        if name not in budgets[mode]:
-            continue
-        direction = slack[mode][name]["direction"]
-        budget = budgets[mode][name][0]
-        partition_share = period - uncertainty[mode]["setup"] - budget
-        cells = []
-        for copy in COPIES:
-            row = slack[mode][name]["copies"][copy]
-            sides = split(row, direction, budget, minimums[mode][name], period, uncertainty[mode]["setup"])
-            cell = []
-            for check in CHECKS:
-                if check not in sides:
-                    cell.append(shown(row[CHECKS[check]]))
-                    continue
-                partition_side, spine_side = sides[check]
-                cell.append(f"{partition_side:.1f} / {spine_side:.1f}")
-                for side, value in (("partition", partition_side), ("spine", spine_side)):
-                    if value < 0:
-                        thin.append((name, copy, check, side, value))
-            cells.append(cell)
-        if all(cell == ["not timed"] * 2 for cell in cells):
-            continue
-        lines += [f"   * - ``{name}``",
-                  f"     - {direction}",
-                  f"     - {partition_share:g}",
-                  f"     - {budget:g}"]
-        for cell in cells:
-            lines += [f"     - | {cell[0]}", f"       | {cell[1]}"]
+    for mode in MODES:
+        period = periods[mode]
+        lines += ["",
+                  f".. list-table:: The ``{mode}`` mode's flat slack split at the copy's edge, partition's side / "
+                  f"spine's side (ps), period {period:g} ps, setup uncertainty {uncertainty[mode]['setup']:g} ps",
+                  "   :header-rows: 1",
+                  "   :widths: 15 7 10 10 12 12 12 12",
+                  "",
+                  "   * - group",
+                  "     - direction",
+                  "     - partition's share (ps)",
+                  "     - spine's share (ps)"]
+        lines += [f"     - ``{copy}`` ({orientation})" for copy, orientation in COPIES.items()]
+        for name in order:
+            if name not in budgets[mode]:
+                continue
+            direction = slack[mode][name]["direction"]
+            budget = budgets[mode][name][0]
+            partition_share = period - uncertainty[mode]["setup"] - budget
+            cells = []
+            for copy in COPIES:
+                row = slack[mode][name]["copies"][copy]
+                sides = split(row, direction, budget, minimums[mode][name], period, uncertainty[mode]["setup"])
+                cell = []
+                for check in CHECKS:
+                    if check not in sides:
+                        cell.append(shown(row[CHECKS[check]]))
+                        continue
+                    partition_side, spine_side = sides[check]
+                    cell.append(f"{partition_side:.1f} / {spine_side:.1f}")
+                    for side, value in (("partition", partition_side), ("spine", spine_side)):
+                        if value < 0:
+                            thin.append((name, mode, copy, check, side, value))
+                cells.append(cell)
+            if all(cell == ["not timed"] * 2 for cell in cells):
+                continue
+            lines += [f"   * - ``{name}``",
+                      f"     - {direction}",
+                      f"     - {partition_share:g}",
+                      f"     - {budget:g}"]
+            for cell in cells:
+                lines += [f"     - | {cell[0]}", f"       | {cell[1]}"]
     if thin:
         lines += ["", "A side misses its share in these cases:", ""]
-        lines += [f"- ``{name}`` of ``{copy}``, {check}: the {side}'s side {value:.1f} ps"
-                  for name, copy, check, side, value in thin]
+        lines += [f"- ``{name}`` of ``{copy}``, ``{mode}`` {check}: the {side}'s side {value:.1f} ps"
+                  for name, mode, copy, check, side, value in thin]
+    else:
+        lines += ["", "Both sides keep their share of every group in every copy and mode."]
 
     lines += ["", "The derivations come from the partition SDC's comments:", ""]
     for sentence, names in quoted.items():
@@ -578,13 +582,15 @@ def main():
     print(f"budget_table: {len(order)} groups of run {arguments.run} in {arguments.out}")
     for line in negatives:
         print(f"negative  {line}")
-    for name, copy, check, side, value in thin:
-        print(f"short side  {name} {copy} {check}: {side} side {value:.1f} ps")
+    for name, mode, copy, check, side, value in thin:
+        print(f"short side  {name} {copy} {mode} {check}: {side} side {value:.1f} ps")
     for name, mode, check in sorted(set(unconstrained)):
         print(f"unconstrained  {name} {mode} {check}")
     for name, places in untimed.items():
         print(f"untimed bits  {name}: {' '.join(sorted(set().union(*places.values())))} in {len(places)} of "
               f"{len(MODES) * len(COPIES)} copies and modes")
+    if thin:
+        sys.exit(f"budget_table: {len(thin)} sides short of their share")
 
 
 if __name__ == "__main__":

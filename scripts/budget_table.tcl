@@ -100,37 +100,47 @@ proc edge_pins {copy pins direction} {
   return $found
 }
 
-# The copy's clock reference: the register that the partition's SDC counts
-# its port delays from (at_mean_arrival over the copy's own registers, the
-# SRAMs left out as in sign-off), and its clock arrival as those delays use
-# it, late for setup and early for hold.
+# The copy's clock reference, as the partition's SDC counts its port delays:
+# the clock arrival at the copy's pin plus the partition's own mean insertion
+# from its pin (written with its views), late at SS for setup and early at FF
+# for hold
+proc read_insertion {corner side} {
+  set file $::env(PART_VIEWS)/egs_part_${corner}_insertion.txt
+  if {![file exists $file]} {
+    fail "$file does not exist"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {^core_clk late (\S+) early (\S+)\s*$} $text -> late early]
+      || ![string is double -strict $late] || ![string is double -strict $early]} {
+    fail "$file is not understood: [string trim $text]"
+  }
+  return [expr {$side eq "max" ? $late : $early}]
+}
+
+# The flat netlist has no leaf pin at the copy's edge, so the clock pin's
+# arrival is read at the first cell inside, whose wire from the edge (a few
+# ps) the partition's own insertion also counts.
 proc copy_reference {copy} {
-  if {[info commands at_mean_arrival] eq ""} {
-    fail "at_mean_arrival is not loaded, so the copies' clock references are unknown"
+  set net [get_nets -quiet $copy/core_clk]
+  if {$net eq ""} {
+    fail "no core_clk net inside $copy"
   }
-  rename ::sta::all_registers ::sta::all_registers_every
-  proc ::sta::all_registers {args} [string map [list COPY $copy] {
-    set found {}
-    foreach object [::sta::all_registers_every {*}$args] {
-      if {[string match COPY/* [get_full_name $object]]
-          && [get_property [get_cells -of_objects $object] ref_name] ni {fakeram_256x128 fakeram7_256x32}} {
-        lappend found $object
-      }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend loads $pin
     }
-    return $found
-  }]
-  set failed [catch {at_mean_arrival core_clk} words]
-  rename ::sta::all_registers {}
-  rename ::sta::all_registers_every ::sta::all_registers
-  set index [lsearch -exact $words -reference_pin]
-  if {$failed} {
-    fail "no clock reference for $copy: $words"
   }
-  if {$index < 0} {
-    return [list "the ideal clock edge" 0.0 0.0]
+  if {[llength $loads] != 1} {
+    fail "$copy/core_clk reaches [llength $loads] cells inside, expected the tree's root alone"
   }
-  set pin [lindex $words [expr {$index + 1}]]
-  return [list [get_full_name $pin] [clock_arrival $pin ss max] [clock_arrival $pin ff min]]
+  set pin [lindex $loads 0]
+  sta::worst_slack_cmd max
+  return [list [get_full_name $pin] \
+    [expr {[clock_arrival $pin ss max] + [read_insertion ss max]}] \
+    [expr {[clock_arrival $pin ff min] + [read_insertion ff min]}]]
 }
 
 proc clock_arrival {pin corner side} {
@@ -268,7 +278,8 @@ set references [dict create]
 foreach copy $copies {
   lassign [copy_reference $copy] pin late early
   dict set references $copy [dict create ss $late ff $early]
-  puts [format "clock reference %s: %s, late %.1f ps at SS, early %.1f ps at FF" $copy $pin $late $early]
+  puts [format "clock reference %s: %s plus the mean insertion, late %.1f ps at SS, early %.1f ps at FF" \
+    $copy $pin $late $early]
 }
 
 # Each group and copy: setup at SS, hold at FF, each with the arrival at the

@@ -21,6 +21,110 @@ proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Spare cells against the table of flow/spare_cells.txt: every cell of every
+# cluster present, of its planned cell, on its site and fixed, its inputs on
+# its cluster's tie cells and its output open, dont-touch on all but the
+# flops, and no spare outside the table. The counts go by region and cell.
+source flow/spares.tcl
+
+proc check_spares {block} {
+  global spare_prefix
+  if {[catch {read_spare_plan [$block getName]} plan]} {
+    fault $plan
+    return
+  }
+  set units [$block getDbUnitsPerMicron]
+  set obstacles [spare_obstacles $block]
+  set planned [dict create]
+  set found [dict create]
+  set names [dict create]
+  set misses 0
+  set area 0.0
+  foreach cluster [dict get $plan clusters] {
+    lassign $cluster name region
+    if {[catch {spare_cluster_sites $block $plan $cluster $obstacles} sites]} {
+      fault "spares: $sites"
+      incr misses
+      continue
+    }
+    set ties [dict create low $spare_prefix${name}_low high $spare_prefix${name}_high]
+    foreach site $sites entry [dict get $plan mix] {
+      lassign $site role cell x y orient
+      set tie [lindex $entry 2]
+      set inst_name $spare_prefix${name}_$role
+      dict set names $inst_name 1
+      dict incr planned "$region $cell"
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        fault "spare $inst_name ($cell) of the $region region is missing"
+        incr misses
+        continue
+      }
+      set master [$inst getMaster]
+      dict incr found "$region [$master getName]"
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+      if {[$master getName] ne $cell} {
+        fault "spare $inst_name is [$master getName], planned $cell"
+        incr misses
+      }
+      lassign [$inst getLocation] at_x at_y
+      if {$at_x != $x || $at_y != $y || [$inst getOrient] ne $orient} {
+        fault [format "spare %s is at (%.3f, %.3f) um %s, planned (%.3f, %.3f) um %s" $inst_name \
+          [um $at_x] [um $at_y] [$inst getOrient] [um $x] [um $y] $orient]
+        incr misses
+      }
+      if {![$inst isFixed]} {
+        fault "spare $inst_name is [$inst getPlacementStatus], not fixed"
+        incr misses
+      }
+      set flop [string match SDF* $cell]
+      if {[$inst isDoNotTouch] == $flop} {
+        fault "spare $inst_name has dont-touch [expr {$flop ? {set} : {unset}}]"
+        incr misses
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match TIELO* $cell] || [string match TIEHI* $cell]} {
+          set want [dict get $ties [expr {[string match TIELO* $cell] ? "low" : "high"}]]
+        } elseif {[$iterm isInputSignal]} {
+          set want [dict get $ties $tie]
+        } else {
+          set want nothing
+        }
+        if {$net_name ne $want} {
+          fault "spare $inst_name/$pin is on $net_name, planned $want"
+          incr misses
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst] && ![dict exists $names [$inst getName]]} {
+      fault "spare [$inst getName] is not in the table"
+      incr misses
+    }
+  }
+
+  set lines [list [format "  %-14s %-22s %7s %7s" region cell planned found]]
+  foreach key [lsort [dict keys [dict merge $planned $found]]] {
+    lassign $key region cell
+    set want [expr {[dict exists $planned $key] ? [dict get $planned $key] : 0}]
+    set have [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+    lappend lines [format "  %-14s %-22s %7d %7d" $region $cell $want $have]
+  }
+  puts "spare cells by region and cell:\n[join $lines \n]"
+  if {!$misses} {
+    set count [tcl::mathop::+ {*}[dict values $planned]]
+    pass [format "%d spare and tie cells in %d clusters as planned, fixed on their sites, tied and open, %.2f um2" \
+      $count [llength [dict get $plan clusters]] $area]
+  }
+}
+
 foreach name {ODB UTILISATION UTILISATION_TOLERANCE MAX_CHAIN PART_CHAINS TOP_LAYER SLVT_SHARE MAX_CHANNEL} {
   if {![info exists ::env($name)]} {
     puts "FAIL  setting $name is not given"
@@ -308,6 +412,9 @@ if {[$block getName] eq "egs_top"} {
       pass "grid straps of both rails agree by layer and region, none below M8 in the channels and margins"
     }
   }
+
+  check_spares $block
+
   if {[llength $faults]} {
     puts "floorplan check: [llength $faults] misses"
     exit 1
@@ -344,6 +451,7 @@ set cells 0
 set slvt 0
 set macros {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -361,7 +469,11 @@ foreach inst [$block getInsts] {
     incr slvt
   }
   if {[string match SDF* [$master getName]]} {
-    incr scan_flops
+    if {[is_spare $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
@@ -489,8 +601,9 @@ if {$pins == 0} {
 
 # Scan: chains of at most MAX_CHAIN flops. Stitched chains are traced from
 # each scan_in port; before stitching, the planned split is held instead.
-# Every scan flop must be on a traced chain, so that a trace cut short by a
-# cell it does not know fails instead of reading a short chain.
+# Every scan flop but the spares must be on a traced chain, so that a trace
+# cut short by a cell it does not know fails instead of reading a short chain,
+# and no spare may be.
 # The scan flop whose SI a net reaches, through buffer trees, delay cells and
 # inverters
 proc chain_next {net} {
@@ -523,6 +636,7 @@ proc chain_next {net} {
 set chains 0
 set longest 0
 set traced 0
+set spares_on_chains 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
     continue
@@ -533,7 +647,11 @@ foreach bterm [$block getBTerms] {
   set flop [chain_next [$bterm getNet]]
   while {$flop ne "NULL" && $flop ni $seen} {
     lappend seen $flop
-    incr length
+    if {[is_spare $flop]} {
+      incr spares_on_chains
+    } else {
+      incr length
+    }
     set flop [chain_next [[$flop findITerm QN] getNet]]
   }
   if {$length > $longest} {
@@ -547,15 +665,20 @@ foreach bterm [$block getBTerms] {
 if {$chains != $::env(PART_CHAINS)} {
   fault "$chains scan_in ports, planned $::env(PART_CHAINS)"
 }
+if {$spares_on_chains} {
+  fault "$spares_on_chains spare flops are on a traced chain"
+}
 if {$longest > 0 && $traced != $scan_flops} {
   fault "[expr {$scan_flops - $traced}] of $scan_flops scan flops are on no traced chain ($chains chains, the longest $longest flops)"
 } elseif {$longest > 0} {
-  pass "$chains chains, the longest $longest flops (limit $::env(MAX_CHAIN)), $scan_flops scan flops"
+  pass "$chains chains, the longest $longest flops (limit $::env(MAX_CHAIN)), $scan_flops scan flops, $spare_flops spare flops off the chains"
 } elseif {$scan_flops > $::env(PART_CHAINS) * $::env(MAX_CHAIN)} {
   fault "$scan_flops scan flops do not fit $::env(PART_CHAINS) chains of $::env(MAX_CHAIN)"
 } else {
   fault "no chain is stitched ($scan_flops scan flops)"
 }
+
+check_spares $block
 
 # Routing layers: no signal pin and no setting above the top layer
 set order {M1 M2 M3 M4 M5 M6 M7 M8 M9}

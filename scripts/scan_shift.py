@@ -310,12 +310,17 @@ def trace_level(module, library, blocks, faults):
         except ChainError as error:
             faults.append(f"{module.name}: {error}")
 
-    # Full scan: every flop on exactly one chain
+    # Full scan: every flop on exactly one chain. A spare flop keeps its clock
+    # on a tie cell until a metal change uses it, and stays off the chains.
     count = {}
     for chain in chains.values():
         for flop in chain.own_flops:
             count[flop] = count.get(flop, 0) + 1
     for name, (cell, _) in module.instances.items():
+        if cell.startswith("SDF") and name.startswith("spare_") and count.get(name, 0) == 0:
+            driver = tracer.drivers.get(tracer.pin_net(name, "CLK"))
+            if driver and module.instances[driver[0]][0].startswith("TIE"):
+                continue
         if cell.startswith("SDF") and count.get(name, 0) != 1:
             faults.append(f"{module.name}: {name} is on {count.get(name, 0)} chains")
         elif cell.startswith(("DFF", "DHL", "DLL")):

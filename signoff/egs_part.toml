@@ -39,7 +39,13 @@ output_ns = [0.0, 0.636]
 [[timing.port]]
 name = ["pool_data", "pool_bag", "pool_error"]
 modes = ["func"]
-output_ns = [-0.040, 0.561]
+output_ns = [-0.040, 0.501]
+
+# registered, and the enable of the lane input gate, whose clock is early
+[[timing.port]]
+name = ["lane_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
 
 # registered, with more than half the period for the spine
 [[timing.port]]

@@ -47,7 +47,8 @@ set outside [at_mean_arrival core_clk]
 # the E2 relay at the spine centre. Every copy has its centre end at the spine centre, so the distance is the
 # same in all four placements.
 set half_period [expr {$core_period / 2}]
-set registered_inputs [get_ports {core_rst_n req_valid req_write req_row* lane_* csr_valid csr_write csr_wdata* scan_en scan_in*}]
+set registered_inputs [get_ports {core_rst_n req_valid req_write req_row* lane_row* lane_mult* lane_last lane_tag* lane_error \
+  csr_valid csr_write csr_wdata* scan_en scan_in*}]
 set registered_outputs [get_ports {csr_rdata*}]
 set_input_delay {*}$outside -max $half_period $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
@@ -67,6 +68,14 @@ set_input_delay {*}$outside -min 0 [get_ports csr_addr*]
 set_output_delay {*}$outside -max [expr {$core_period - 30 - 260}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Lane valid
+# lane_valid is registered like the rest of the lane group, but it also enables the lane input gate, whose clock
+# arrives about 160 ps before the mean, so the gate's setup leaves the partition little of a half period. In the
+# routed top of run clean-8 lane_valid reached every copy's pin at most 214 ps after the copy's reference, so the
+# spine gets 400 ps and the partition keeps 511 ps.
+set_input_delay {*}$outside -max 400 [get_ports lane_valid]
+set_input_delay {*}$outside -min 0 [get_ports lane_valid]
+
 # Hold at the read and pool outputs
 # The spine's capture registers for rd_, pool_filled and the shown set are clocked up to 37 ps after the
 # partition's mean arrival (the north copies in run clean-6), so a -min of 0 left the spine's side of hold
@@ -79,11 +88,12 @@ set_output_delay {*}$outside -min -40 $read_outputs
 # Pool outputs
 # The shown set leaves the set registers through the set-select mux, with no port register, and the select fans
 # out to 768 muxes. The spine needs about 420 ps for the south pair: the first mux level, up to 240 um of repeated
-# wire across the centre, the second level and the capture register beside the north pair. In the routed top of
-# run clean-6 the spine kept at least 149 ps of its share on these bits in every copy, so the partition keeps
-# 350 ps after its clock and the spine 561 ps.
+# wire across the centre, the second level and the capture register beside the north pair. At 350 ps for the
+# partition, repair drove 312 of the 768 pool_data ports of run clean-8 with a BUFx24 and 374 more with a BUFx5 to
+# BUFx10 (about 200 um2), while the routed top kept at least 201 ps of the spine's 561 ps on these bits in every
+# copy. So the partition keeps 410 ps after its clock and the spine 501 ps.
 set pool_outputs [get_ports {pool_data* pool_bag* pool_error}]
-set_output_delay {*}$outside -max [expr {$core_period - 30 - 350}] $pool_outputs
+set_output_delay {*}$outside -max [expr {$core_period - 30 - 410}] $pool_outputs
 set_output_delay {*}$outside -min -40 $pool_outputs
 
 # Pool valid

@@ -35,9 +35,29 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Every port, half the period each way
+# Every other port, half the period each way
 set half_period [expr {$shift_period / 2}]
-set_input_delay {*}$outside -max $half_period [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $half_period [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set inputs [get_ports {core_rst_n req_* lane_* csr_* scan_en pool_grant}]
+set outputs [get_ports {csr_rdata* pool_valid}]
+set_input_delay {*}$outside -max $half_period $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $half_period $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan ports
+# A copy's scan_in and scan_out bits that begin or end a chain run straight to the slice's scan ports, whose own
+# SDC gives the chip half the period, so at half the period the spine's side of them was 53 to 175 ps short in
+# the routed top of run clean-8, while the partition kept more than 4400 ps of its half. The spine gets 6000 ps
+# of them and the partition keeps 3970 ps.
+set_input_delay {*}$outside -max [expr {$shift_period - 30 - 3970}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {$shift_period - 30 - 3970}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Read and pool outputs
+# Each side gets half the period. Hold does not depend on the period, so these ports are held 40 ps after the
+# partition's clock as in the func mode, where the spine's capture registers are clocked up to 37 ps after the
+# partition's mean arrival.
+set read_outputs [get_ports {rd_* pool_filled pool_data* pool_bag* pool_error}]
+set_output_delay {*}$outside -max $half_period $read_outputs
+set_output_delay {*}$outside -min -40 $read_outputs

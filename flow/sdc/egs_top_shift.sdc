@@ -26,7 +26,9 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
 # channel where the partner is across one, at the top's largest fitted wire capacitance (M6, 0.218 fF/um). The index
 # streams' unit sits next to the slice and the output stream's consumer across a channel. The specification places
 # no other partner, so we take every other group across a channel. An output also drives one BUFx2 input (0.51 fF)
-# and keeps at least the specification's 5 fF. The spans are those of the floorplan's port table.
+# and keeps at least the specification's 5 fF, which is what the AHB outputs and scan_out get. The spans are those
+# of the pins in the routed top of run clean-8. wr_ready and the AHB outputs sit among their bus's inputs and take
+# the bus's span, and scan_out takes the longer of its two runs, the 17 pins on the south edge.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set port_wire_cap 0.218
 set port_channel 10.0
@@ -37,7 +39,8 @@ set_load [expr {(4.7 + $port_channel) * $port_wire_cap}] [get_ports {ahb_hsel ah
 set_load [expr {(1.8 + $port_channel) * $port_wire_cap}] [get_ports {core_rst_n fab_rst_n scan_en scan_in*}]
 set_load [expr {(43.1 + $port_channel) * $port_wire_cap + $port_buffer_pin}] [get_ports out_*]
 set_load [expr {max(5.0, (14.7 + $port_channel) * $port_wire_cap + $port_buffer_pin)}] [get_ports wr_ready]
-set_load 5 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*}]
+set_load [expr {max(5.0, (4.7 + $port_channel) * $port_wire_cap + $port_buffer_pin)}] [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_load [expr {max(5.0, (1.8 + $port_channel) * $port_wire_cap + $port_buffer_pin)}] [get_ports scan_out*]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

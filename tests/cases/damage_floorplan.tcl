@@ -1,7 +1,9 @@
 # A placed partition with four floorplan faults, for the floorplan check's
 # own test: one SRAM turned to face away from its channel, one signal pin
 # moved half a track, one cell moved against a macro, and one scan link cut
-# halfway along a chain.
+# halfway along a chain. Spare cells are left alone.
+source flow/spares.tcl
+
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -36,7 +38,7 @@ odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
 $bpin setPlacementStatus PLACED
 
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     set box [$macro getBBox]
     $inst setLocation [expr {[$box xMax] + 100}] [$box yMin]
     break
@@ -45,7 +47,7 @@ foreach inst [$block getInsts] {
 
 set cut 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     incr cut
     if {$cut == 400} {
       [$inst findITerm SI] disconnect
