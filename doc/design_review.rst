@@ -117,7 +117,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
    * - m10
      - The E10 estimate left out the 768-bit set-select fan-out, and the pool capture path had no budget.
      - minor
-     - E10 is estimated at about 650 ps. The pool group gets 200 ps in the partition and about 700 ps in the spine. The budgets as built are 350 ps and 561 ps (the plan, Partition port budgets).
+     - E10 is estimated at about 650 ps. The pool group gets 200 ps in the partition and about 700 ps in the spine. The budgets as built are 410 ps and 501 ps (the plan, Partition port budgets).
      - setup at SS in sign-off of the partition (run part-10, +5.2 ps), flat slack of the pool group through each copy in the port budget table of the integration notes (``make budget-table``, run top-7)
    * - m11
      - The north pair's clock pins were at the far end of the partition edge, adding about 150 ps of insertion and unshared tree to each crossing.

@@ -6,7 +6,7 @@ Raichur-EGS is handed to chip integration as one hard block, ``egs_top``, with i
 Views
 -----
 
-``make handoff`` collects the views below from the final databases in ``build/`` into ``build/handoff/``, writing the flat netlist and the top's abstract on the way, and lists the SHA-256 of every file in ``MANIFEST.txt`` with the commit and whether the tree held changes that were not committed.
+``make handoff`` collects the views below from the final databases in ``build/`` into ``build/handoff/``, writing the flat netlist and the top's abstract on the way, and lists the SHA-256 of every file in ``MANIFEST.txt``. Before it builds anything, ``make signoff`` writes ``build/build_record.txt`` with the commit it builds from and whether the tree held changes that were not committed (listed by path), and once both levels are built it adds the SHA-256 of each level's ``6_final.odb`` and ``6_final.def``. ``make handoff`` fails when that record is missing or when a final database no longer matches its sum, so a build that was changed after sign-off cannot be handed off under the commit of another. The manifest names the build commit and its tree state, the commit at which ``make handoff`` ran and whether the flow's SDCs still equal those of the build commit, and, as comment lines, the sums of the final databases. The databases themselves are not delivered, but a metal-only change must start from the databases with these sums.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,11 @@ The budgets are the specification's limits. They count from the mean clock arriv
      - half of 10 ns each way
      -
 
-The SDCs load each port group with the wire to its partner. The chip may order the partner's pins differently, so that wire is taken as the span of the group's pins along the die edge, plus the 10 um channel where the partner is across one, at the top's largest fitted wire capacitance (M6, 0.218 fF/um). The specification places the index streams' unit next to the slice and the output stream's consumer across a channel, and we take every other group across a channel too. On an input the wire loads the partner's ``BUFx2``. An output also drives one ``BUFx2`` input (0.51 fF) and keeps at least the specification's 5 fF.
+The SDCs load each port group"), down to the end of the
+.. table "Port loads in the SDCs". Only the paragraph's last two sentences and the
+.. table's last two rows change.
+
+The SDCs load each port group with the wire to its partner. The chip may order the partner's pins differently, so that wire is taken as the span of the group's pins along the die edge, plus the 10 um channel where the partner is across one, at the top's largest fitted wire capacitance (M6, 0.218 fF/um). The specification places the index streams' unit next to the slice and the output stream's consumer across a channel, and we take every other group across a channel too. On an input the wire loads the partner's ``BUFx2``. An output also drives one ``BUFx2`` input (0.51 fF) and keeps at least the specification's 5 fF, which is the load of the AHB outputs and ``scan_out``. The spans were measured on the routed top of run clean-8. ``wr_ready`` and the AHB outputs sit among the inputs of their bus and take the bus's span, and ``scan_out`` takes the longer of its two runs, the 17 pins on the south edge.
 
 .. list-table:: Port loads in the SDCs
    :header-rows: 1
@@ -212,10 +216,14 @@ The SDCs load each port group with the wire to its partner. The chip may order t
      - 14.7 um
      - across a channel
      - 5.89 fF
-   * - ``ahb_`` outputs, ``scan_out``
-     - 4.7 um or less
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 4.7 um
      - across a channel
-     - 5 fF (derived 3.7 fF or less)
+     - 5 fF (derived 3.71 fF)
+   * - ``scan_out``
+     - 1.8 um
+     - across a channel
+     - 5 fF (derived 3.08 fF)
 
 Every top port meets one buffer of the slice next to it (``flow/port_buffers.tcl``, as in the partition): an input drives that buffer's pin, and an output is driven by that buffer, which the flow's repair sizes for the load above. The final stage reports the distance from each port to its driver or farthest cell (``final_port_cells.txt``). In run clean-8 every output port lies within 4.5 um of its driver (1.7 um at the median) and every input port within 7.2 um of its farthest cell (3.7 um at the median).
 

@@ -699,6 +699,17 @@ The outline of run part-9 is two rows lower than that of run part-4, because its
 
 The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's hold repair meets it, and sign-off of run clean-8 finds no hold miss (+12.8 ps at FF). Hold repair alone may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's dont-use list bars everywhere else (partition only, ``PART_HOLD_DELAY_CELLS``).
 
+Area by stage and origin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run clean-8 the partition's standard cells grow from 3,260.5 um2 at synthesis to 4,506.3 um2 in the final database. That is 38% where the outline allows 20% (652.1 um2), and it puts the final utilization at 57.98% (17,146.6 of 29,573.6 um2 with the macros) instead of 56%. The floorplan and global placement spend the whole allowance before any repair on routed wires. The floorplan's scan flops add 303.3 um2 over the plain flops of synthesis, and its taps and endcaps add 137.5 um2. Global placement then adds 497.3 um2. Its port buffering puts a BUFx2 at each of the 1,658 ports (120.8 um2), and the timing-driven placer's repair adds 3,473 buffers (314.5 um2) and sizes up or replaces 827 port buffers, nearly all at outputs, for another 150.2 um2, while it removes the 1,208 buffers of synthesis (89.2 um2). The clock tree takes 167.3 um2 in 1,053 cells, of which 109.8 um2 are the tree builder's buffers and 53.9 um2 its dummy loads. Hold repair adds 1,097 HB4xp67 cells (112.0 um2), 1,068 of them at the clock tree stage. By the pin they protect, 587 are before flop D pins fed from an input port (59.9 um2), 377 before scan inputs (38.5 um2), 110 before SRAM inputs, each through the logic of the write path (11.2 um2), and 23 before other D pins (2.3 um2). Setup and electrical repair after placement add 24.3 um2 in all, and sizing up adds 5.1 um2 in 155 cells.
+
+In the spine the standard cells grow from 2,615.9 um2 to 4,267.8 um2 (63%). The scan flops (344.1 um2) again come first, then the placer's repair (254.4 um2, and 22.2 um2 at the ports), electrical repair at global route and at placement (208.3 and 115.0 um2, with 20.9 um2 of fanout repair), the taps (161.2 um2) and the clock tree (200.9 um2). The top's hold repair may not use the HB delay cells, so its 4,206 hold cells are BUFx2 (306.6 um2). Of these, 2,407 are before scan inputs and 1,397 before D pins fed from an input port.
+
+The tables below come from ``make area-table`` (``scripts/area_table.py``), which reads every stage database of a build.
+
+.. include:: area_table.rst
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -1025,6 +1036,96 @@ The die is two partitions and the spine wide and two partitions and the channel 
 
 The spine runs from x = 144.288 to 224.640 um over the full height. The index, write and AHB ports, the clocks, the resets, ``scan_en`` and the scan ports of the south copies' and the spine's chains are on the south edge within the spine's width. ``core_clk`` sits near the middle (x = 177.296 um, 7 um west of the spine's centre), so the trunk runs straight north. The output ports and the scan ports of the north copies' chains (10 to 19) are on the north edge within the spine's width. A partition's scan pins sit near the middle of its spine edge, so a north copy's ``scan_out`` pin is about 310 um from the south edge and 115 um from the north one. On the south edge its port missed the functional mode's half-period budget by 27 ps at global route (run top-6). Partitions route M1 to M6 and the top M1 to M7, and M8 and M9 carry power only.
 
+Spare cells
+-----------
+
+Both levels carry spare cells so that a late fix can be made in the metal layers alone. They sit in small clusters near the logic they would serve, and every cluster holds the same mix, which covers the fixes this design is likely to need: a counter or register bit (the scan flop with an XOR2 or AND2), a control fix (NAND2, NOR2, inverters, AOI21, OAI21), a data bit (XOR2 and AO22) and a buffer for a net that has to travel further. The cells are ones that synthesis and repair already use, in the LVT and RVT flavours of the design, so the SLVT share does not change. The flop is the design's own scan flop (``SDFHx1_ASAP7_75t_L``).
+
+.. table:: Cells of one cluster
+
+   ======================= ===== =========== ===================
+   cell                    count area (um2)  inputs tied to
+   ======================= ===== =========== ===================
+   ``TIELOx1_ASAP7_75t_L``   1     0.044     (drives the low net)
+   ``SDFHx1_ASAP7_75t_L``    1     0.365     low
+   ``XOR2x2_ASAP7_75t_R``    2     0.321     low
+   ``AND2x2_ASAP7_75t_R``    1     0.087     high
+   ``NAND2x1_ASAP7_75t_R``   2     0.175     high
+   ``NOR2x1_ASAP7_75t_R``    2     0.175     low
+   ``INVx1_ASAP7_75t_R``     2     0.087     one low, one high
+   ``AOI21x1_ASAP7_75t_R``   1     0.117     high
+   ``OAI21x1_ASAP7_75t_R``   1     0.117     low
+   ``AO22x1_ASAP7_75t_R``    1     0.131     high
+   ``BUFx5_ASAP7_75t_L``     1     0.117     high
+   ``TIEHIx1_ASAP7_75t_L``   1     0.044     (drives the high net)
+   total                    16     1.779
+   ======================= ===== =========== ===================
+
+Each cluster is two rows high and about 3.5 um wide, with its two tie cells at its ends. Every input of every spare, the flop's clock, scan enable, scan input and data included, is on one of the cluster's two tie nets, and every output is left open.
+
+Placement
+~~~~~~~~~
+
+The clusters are spread in proportion to the logic. Each cell of the placed design was given to the unit of the first register or SRAM that its fan-out reaches, and the clusters of a unit were put at the area-weighted centres of its cells after global placement (run clean-8). The partition's bank logic lies in the two SRAM channels and east of the check column, so it gets one cluster in each. The ECC encoder and decoder lie in the middle channel and east of the check column. The spine's units follow the data path from the ingress in the south to the pool output in the north.
+
+.. table:: Partition (``egs_part``): 16 clusters, 224 spares and 32 tie cells, 28.46 um2
+
+   ========= ======= ============ ===============
+   region    logic   clusters     corners (um)
+             (um2)
+   ========= ======= ============ ===============
+   lane      2,528   10           (127.3, 71.5), (129.4, 93.7), (125.8, 118.1),
+                                  (132.0, 139.4), (112.8, 144.2), (125.6, 167.6),
+                                  (100.5, 177.0), (134.1, 190.7), (93.0, 195.7),
+                                  (115.2, 196.2)
+   ecc       569     2            (68.0, 121.0), (109.0, 95.2)
+   bank      374     3            (22.0, 88.5), (67.0, 104.0), (116.7, 108.5)
+   csr       116     1            (135.5, 55.0)
+   ========= ======= ============ ===============
+
+.. table:: Spine (``egs_top``): 15 clusters, 210 spares and 30 tie cells, 26.68 um2
+
+   ============ ======= ========= ===============
+   region       logic   clusters  corners (um)
+                (um2)
+   ============ ======= ========= ===============
+   crossbar     1,000   4         (165.4, 191.7), (204.2, 193.7), (165.2, 229.2), (204.9, 229.7)
+   pool_output  920     4         (165.2, 265.7), (200.5, 270.1), (179.4, 291.4), (195.1, 314.8)
+   ingress      349     2         (180.5, 36.6), (186.9, 87.1)
+   sideband     239     1         (179.7, 137.9)
+   regfile      168     1         (187.0, 97.9)
+   write_hold   120     1         (185.2, 30.0)
+   ahb          80      1         (195.9, 38.1)
+   pool_arbiter 70      1         (189.7, 255.5)
+   ============ ======= ========= ===============
+
+The counts that the floorplan check holds each level to follow from these tables: per region, each cell of the mix times the region's clusters. For example the lane holds 10 flops, 20 XOR2, 20 NAND2, 20 NOR2 and 20 inverters, and the crossbar 4 flops and 8 of each of those gates.
+
+The corners, the mix and the cluster width are kept in ``flow/spare_cells.txt``, which the insertion and the floorplan check both read. A cluster's cells go left to right from its corner on the site grid of its row, past any tap, and into the row above once the row holds 3.5 um, so the same table gives the same sites at every stage.
+
+Utilisation
+~~~~~~~~~~~
+
+The partition's spares add 28.46 um2, or 0.10 points of utilisation. In the final database of run clean-8 the partition stood at 58.0%, the top of its tolerance (56% with 2 points), and with the spares alone run part-16 read 58.05%, so the partition's own area had to come down first (Area by stage and origin). The spine is not capped.
+
+How they are kept
+~~~~~~~~~~~~~~~~~
+
+The spares are inserted at the end of global placement, after the port buffers are placed, and are fixed on their sites from then on, so detailed placement and every legalisation step later places around them. The gates, the tie cells and the tie nets are dont-touch, so no repair can resize, buffer or remove them, and the ECO's threshold swaps only change cells on failing paths, which a spare never is. The flops are fixed but not dont-touch, because the clock tree builder stops at a dont-touch register. Their clock pins sit on tie nets, so the tree builder never sees them as sinks, and both scan stitching steps leave them out by name.
+
+The timer lists a flop whose clock pin is tied as an unclocked register. The flow's setup check therefore accepts unclocked registers only where they are the clock pins of spare flops, and fails on any other. Sign-off's constraint check counts no register clock pin without a clock on the placed partition.
+
+The floorplan check of each level finds every spare by name, and fails where one is missing, is of another cell, has left its site, is not fixed, has lost its dont-touch, or has an input off its cluster's tie net or an output connected. It prints the counts by region and cell against the table.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A change that uses a spare flop cuts its clock pin from the cluster's low tie net and connects it to the nearest leaf net of the clock tree that serves the logic it joins: an ungated ``core_clk_regs`` leaf for an ordinary register, or the leaf of the unit's clock gate (``u_lane.g_set[n].u_set_gate``, ``u_bank.u_word_gate``, ``u_lane.input_clk`` and the like) where the new register must stop with its neighbours. In the partition's tree of the build of run part-16, 15 of the 16 clusters have a leaf within 8 um and an ungated leaf within 42 um. The exception is ``bank_0`` in the west SRAM channel, which holds no register, so its flop is 49 um from the nearest leaf and its gates are the ones to use there. In the spine's tree of run clean-8 every cluster has a ``core_clk`` leaf within 19 um, and ``fab_clk`` is near only in the south: 5.8 um from ``ahb_0`` and 13.0 um from ``write_hold_0``, so a fix in the fabric domain uses those two clusters.
+
+The flop's clock pin adds about 0.5 fF to a leaf that carries eight or so registers on a BUFx8, which moves that leaf's arrival by well under a picosecond. The change is then timed like any other ECO: extraction of the changed level, its sign-off timing at every corner in both modes (which holds each port register within 5% of the period of the mean clock arrival), and flat timing across both levels. A hold miss on the new register is fixed with the cluster's own buffer or inverter pair on its data input.
+
+The spare flops stay off the scan chains, because a chain through a flop whose clock is tied cannot shift, and because the chain lengths and the scan shift test should not depend on cells that do nothing. A change that uses a spare flop must also put it on a chain, or it adds a register that scan cannot reach. It connects the flop's scan enable to the ``scan_en`` net of a neighbouring register, cuts one link of the nearest chain (the ``QN`` of a chain flop on the same leaf and the ``SI`` it feeds) and places the spare between the two. That chain grows by one flop, to 833 in the partition against the limit of 1,000, and ``make scan-shift`` must then pass through every chain again.
+
 Timing budget
 -------------
 
@@ -1071,7 +1172,7 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - 24-bit prefix adder, 2-to-1 set mux with its 768-bit select fan-out
      - about 650 ps
    * - E10 to E11
-     - pool group, 350 ps inside the partition and the remaining 561 ps in the spine for the mux tree and the capture register, except ``pool_valid`` with 275 ps and 636 ps
+     - pool group, 410 ps inside the partition and the remaining 501 ps in the spine for the mux tree and the capture register, except ``pool_valid`` with 275 ps and 636 ps
      - 911 ps budget
    * - ``pool_grant``
      - spine register to the full flags and the E10 set select, 350 ps in the spine and 561 ps inside the partition
@@ -1083,7 +1184,7 @@ The stage estimates are for the slow corner (SS, 0.63 V, 100 C) against 941 ps, 
      - output register and port wire, the consumer takes 470 ps
      - 441 ps budget
 
-The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top of that time took only 264 ps from the south partition's pins to the capture register (the record of the partition's placement runs), so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 149 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register. Counted from the clock arrival that the partition's budgets use, the spine missed its 561 ps on ``pool_valid`` in every copy, by up to 66 ps, while the partition kept at least 87 ps of its 350 ps. ``pool_valid`` now has 275 ps inside the partition and 636 ps in the spine.
+The pool group was first given 200 ps inside the partition. A trial synthesis of the partition put the set-select fan-out at about 250 ps, while the south pair's path through the spine needs only about 420 ps, so the split moved to 250 ps and 661 ps. After the partition's clock tree and global route (run part-5) the pool outputs still missed 250 ps by 72 ps, mostly wire from the select copies to the sum bits, while the placed top of that time took only 264 ps from the south partition's pins to the capture register (the record of the partition's placement runs), so the split moved to 350 ps and 561 ps. In the routed top of run clean-6 the spine kept at least 149 ps of its share on the data, tag and error bits, but ``pool_valid``, which steers the capture of all 768 data bits, took up to 579 ps from the pin of ``u_part1`` to the capture register. Counted from the clock arrival that the partition's budgets use, the spine missed its 561 ps on ``pool_valid`` in every copy, by up to 66 ps, while the partition kept at least 87 ps of its 350 ps. ``pool_valid`` now has 275 ps inside the partition and 636 ps in the spine. In run clean-8 the placer's repair drove 312 of the 768 ``pool_data`` ports with a BUFx24 to make 350 ps at the 25 fF repair load, while the routed top kept at least 201 ps of the spine's share, so the data, tag and error bits now keep 410 ps inside the partition and leave 501 ps to the spine.
 
 Flat timing of run clean-8 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 
@@ -1124,7 +1225,9 @@ The two paths that the requirements name as single-cycle, the SRAM read into E5 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition is closed alone, so each port group gets a share of the cycle, measured from the clock edge at the mean register arrival. Every port but the shown set and ``pool_grant`` is registered inside the partition, and there each side gets half the period. Where the routed top of run clean-6 showed that the spine needed more than its half, the partition keeps less (``req_wdata``, ``csr_addr`` and ``scan_out`` in the ``func`` mode). The read outputs, ``pool_filled`` and the shown set's data, tag and error bits are held 40 ps after the partition's clock, because the spine captures them up to 37 ps after the partition's mean arrival. The budgets must hold in all four placements, mirrored ones included.
+The partition is closed alone, so each port group gets a share of the cycle, measured from the clock edge at the mean register arrival. Every port but the shown set and ``pool_grant`` is registered inside the partition, and there each side gets half the period. Where the routed top of run clean-6 showed that the spine needed more than its half, the partition keeps less (``req_wdata``, ``csr_addr`` and ``scan_out`` in the ``func`` mode). ``lane_valid`` also enables the lane input gate, whose clock arrives about 160 ps before the mean, so the partition keeps more of it, and the shown set's data keeps 410 ps because the spine of run clean-8 used at most 360 ps of its 561 ps. The read outputs, ``pool_filled`` and the shown set's data, tag and error bits are held 40 ps after the partition's clock in both modes, because the spine captures them up to 37 ps after the partition's mean arrival. In the ``shift`` mode the chains' ends at a copy's ``scan_in`` and ``scan_out`` run straight to the slice's scan ports, whose own budget gives the chip half the period, so the spine gets 6000 ps of them. The budgets must hold in all four placements, mirrored ones included.
+
+Both sides are held to the budgets. The partition's sign-off times its own side. The top's stages read budget views of the partition (``TOP_BLOCK_VIEW_KIND``, written by ``scripts/view_budget.py`` with the partition's views), in which each output changes no earlier and no later, and each input is required no later and held no shorter, than the budget gives where that is later than the partition's real timing. The budget counts from the copy's clock pin plus the partition's own mean insertion from its pin, late for setup and early for hold (292.1 ps at SS and 154.8 ps at FF for run clean-8's partition). The top's repair therefore keeps the spine's side of every budget and cannot spend what the partition leaves unused. ``make budget-check``, one of the own checks, splits the flat slack through each copy's pins at the copy's edge in both modes and fails where either side is short.
 
 .. list-table::
    :header-rows: 1
@@ -1136,12 +1239,18 @@ The partition is closed alone, so each port group gets a share of the cycle, mea
      - partition's share
      - spine's share
      - flat setup / hold, worst of four placements (ps)
-   * - ``req_valid``, ``req_write``, ``req_row``, ``lane_``, ``csr_valid``, ``csr_write``, ``csr_wdata``, ``core_rst_n``, ``scan_en``, ``scan_in``
+   * - ``req_valid``, ``req_write``, ``req_row``, ``lane_`` but ``lane_valid``, ``csr_valid``, ``csr_write``, ``csr_wdata``, ``core_rst_n``, ``scan_en``, ``scan_in``
      - in
      - 470.5 ps
      - 440.5 ps
      - 470.5 ps
      - +75.7 / +37.2
+   * - ``lane_valid``
+     - in
+     - 400 ps
+     - 511 ps
+     - 400 ps
+     - +286.1 / +146.4
    * - ``req_wdata``
      - in
      - 556 ps
@@ -1174,9 +1283,9 @@ The partition is closed alone, so each port group gets a share of the cycle, mea
      - +114.4 / +103.2
    * - ``pool_data``, ``pool_bag``, ``pool_error``
      - out
-     - 350 ps, held 40 ps after the clock
-     - 350 ps
-     - 561 ps
+     - 410 ps, held 40 ps after the clock
+     - 410 ps
+     - 501 ps
      - +236.3 / +28.7
    * - ``pool_valid``
      - out
@@ -1191,7 +1300,7 @@ The partition is closed alone, so each port group gets a share of the cycle, mea
      - 350 ps
      - +87.2 / +96.6
 
-The shares of each row add up to the period less the 30 ps uncertainty. In the ``shift`` mode all ports get half the 10 ns period each way. The budgets are set in the partition's SDC, and the partition's sign-off configuration holds the SDC to them.
+The shares of each row add up to the period less the 30 ps uncertainty. In the ``shift`` mode every port gets half the 10 ns period each way but ``scan_in`` and ``scan_out``, where the spine gets 6000 ps and the partition 3970 ps. The budgets are set in the partition's SDC, and the partition's sign-off configuration holds the SDC to them.
 
 Flat timing across both levels decides whether the budgets hold in the slice. The last column gives the worst setup slack at SS and hold slack at FF of the paths through each group's pins in the ``func`` mode, over the four copies of run clean-8. Setup through ``scan_in`` is not constrained in that mode. The thinnest are ``pool_valid`` in ``u_part0`` for setup (+44.6 ps) and ``pool_data`` in ``u_part3`` for hold (+28.7 ps). The integration notes (Partition port budgets) give every group and copy.
 

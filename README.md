@@ -96,7 +96,7 @@ which builds both levels to GDS from a clean checkout, with the partition's view
 | `egs_top_flat.v` | both netlists flattened into one module `egs_top` by `scripts/flat_netlist.tcl`, with the cells and SRAMs as black boxes |
 | `egs_top_<corner>.spef`, `egs_part_<corner>.spef` (ss, tt, ff) | parasitics of each level at each corner |
 | `egs_top_<mode>_<corner>.sdc`, `egs_part_<mode>_<corner>.sdc` (func, shift; ss, tt, ff) | constraints of each level in both modes, by corner, in plain SDC |
-| `MANIFEST.txt` | the SHA-256 of every file, as `sha256sum -c` reads it, with the commit and whether the tree held changes that were not committed |
+| `MANIFEST.txt` | the SHA-256 of every file, as `sha256sum -c` reads it, with the commit that the build was made from and the commit at which the hand-off was written, each with its tree state, and the SHA-256 of the final databases of both levels, which are not delivered |
 
 The top's IR analysis is fed at the assumed bumps, whose points are listed in `signoff/egs_top_bumps.toml`. `make bumps` writes that file again from the top's power grid (`build/egs_top/3_pdn.odb`), and it must be rerun and committed whenever the top's outline or grid changes, because `make bumps-check` in CI fails when the committed file differs from a fresh one.
 
