@@ -37,7 +37,7 @@ set outside [at_mean_arrival core_clk]
 
 # Every other port, half the period each way
 set half_period [expr {$shift_period / 2}]
-set inputs [get_ports {core_rst_n req_* lane_* csr_* scan_en pool_grant}]
+set inputs [get_ports {core_rst_n req_* lane_* csr_valid csr_write csr_addr* csr_wdata* scan_en pool_grant}]
 set outputs [get_ports {csr_rdata* pool_valid}]
 set_input_delay {*}$outside -max $half_period $inputs
 set_input_delay {*}$outside -min 0 $inputs
