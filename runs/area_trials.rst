@@ -39,4 +39,32 @@ In part-12 the shown set's data, tag and error bits keep 410 ps of the period in
 
 Part-13 built the tree without dummy loads (``PART_CLOCK_DUMMY_LOADS``). The port registers stayed within 33.7 ps of the mean at SS after the tree, against 32.0 ps in part-12 and a limit of 47.05 ps, and the stage ended 55 um2 lower still.
 
-The frozen outline (143.856 x 208.440 um) holds one row pair more than the outline of run clean-8, whose core is 142.992 x 206.820 um. ``PART_EXTRA_ROW_PAIRS`` adds it at the same width, so the core grows by 77.2 um2 to 29,650.8 um2, and the top's channel between the pairs becomes 9.96 um (limit 10 um) in a die of the frozen 368.928 x 428.220 um. The first try at it (part-14) rounded the width down with the taller core and lost 12 um2 of core, so the width is now taken before the extra pair is added. Part-14 with the width fixed reached 16,978 um2 at global route (57.26%), and showed ``lane_valid`` 41.7 ps short at the lane input gate's enable. That port also enables a clock gate whose clock is about 160 ps before the mean, so its budget moved (the plan, Partition port budgets).
+The frozen outline (143.856 x 208.440 um) holds one row pair more than the outline of run clean-8, whose core is 142.992 x 206.820 um. ``PART_EXTRA_ROW_PAIRS`` adds it at the same width, so the core grows by 77.2 um2 to 29,650.8 um2, and the top's channel between the pairs becomes 9.96 um (limit 10 um) in a die of the frozen 368.928 x 428.220 um. A first try rounded the width down for the taller core and lost 12 um2 of core, so the width is now taken before the extra pair is added. With that fixed, part-14 (part-13 and the extra row pair) reached 16,978 um2 at global route, 57.26% of the larger core, and showed ``lane_valid`` 41.7 ps short at the enable of the lane input gate. That port also enables a clock gate whose clock arrives about 160 ps before the mean, so its budget moved (the plan, Partition port budgets), and part-14 was stopped in detailed routing.
+
+Part-15 (part-14 with the ``lane_valid`` budget) reached 16,974 um2 at global route with setup at -10.4 ps on the E10 accumulate, and was stopped in detailed routing to leave the memory to run clean-9. Run part-16 built the spares on the flow of run clean-8 without these changes: 58.05% in the final database, so the spares alone fail the floorplan check (the plan, Spare cells).
+
+.. list-table:: Partition area with the spares
+   :header-rows: 1
+
+   * - run
+     - core (um2)
+     - placement (um2)
+     - global route (um2)
+     - final (um2)
+   * - clean-8, no spares
+     - 29,573.6
+     - 16,839 (56.94%)
+     - 17,145
+     - 17,147 (57.98%)
+   * - part-16, spares on clean-8's flow
+     - 29,573.6
+     - 16,868
+     - 17,164 (58.04%)
+     - 17,166 (58.05%)
+   * - clean-9, spares, shown set at 410 ps, no dummy loads, extra row pair
+     - 29,650.8
+     - 16,750 (56.49%)
+     - 16,997 (57.32%)
+     - not yet read
+
+Not run: the SRAM clock trial. Hold cells before SRAM inputs are 110 of the 1,097 in run clean-8 (11.2 um2), so moving the SRAM clocks earlier could recover at most that much, against setup from E3 to the macro inputs at SS.

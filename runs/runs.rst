@@ -411,7 +411,76 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - 123,898 (with taps)
      - 23,944
-
+   * - part-11, the placer keeps none of its repair (scratch folder)
+     - ``egs_part``
+     - placement
+     - -47.0
+     - -14,284.2
+     - -0.1 (ideal clocks)
+     - not run
+     - not run
+     - 16,749
+     - not read
+   * - part-12, the shown set keeps 410 ps (scratch folder)
+     - ``egs_part``
+     - clock tree
+     - -9.5 (placement +4.3)
+     - -9.5
+     - -12.0
+     - not run
+     - not run
+     - 17,004
+     - not read
+   * - part-13, part-12 without the tree's dummy loads (scratch folder)
+     - ``egs_part``
+     - clock tree
+     - -12.2
+     - -12.2
+     - -11.6
+     - not run
+     - not run
+     - 16,949
+     - not read
+   * - part-14, part-13 with the extra row pair (scratch folder)
+     - ``egs_part``
+     - global route, stopped in detailed route
+     - -41.7 (``lane_valid`` at the lane input gate)
+     - -57.5
+     - +15.1 (FF)
+     - 0
+     - not run
+     - 16,978
+     - not read
+   * - part-15, part-14 with the ``lane_valid`` budget (scratch folder)
+     - ``egs_part``
+     - global route, stopped in detailed route
+     - -10.4
+     - -34.2
+     - +15.0 (FF)
+     - 0
+     - not run
+     - 16,974
+     - not read
+   * - part-16, spares on the flow of run clean-8 (scratch folder)
+     - ``egs_part``
+     - final
+     - +5.2
+     - 0.0
+     - +12.4 (FF)
+     - 0
+     - not read
+     - 17,166 (58.05%, over the floorplan check's limit)
+     - not read
+   * - top-8, on budget views of run clean-8's partition (scratch folder)
+     - ``egs_top``
+     - ECO resizing round (budget views)
+     - +5.6
+     - 0.0
+     - -2.7 (FF, ``idx_data[80]``)
+     - 0 in global route
+     - not read
+     - not read
+     - not read
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -449,3 +518,5 @@ Records:
 - the clean make signoff with the moved budgets, whose partition missed its IR limit (``clean_7.rst``)
 - the clean make signoff of release 1.2 (``clean_8.rst``)
 - the release runs of both levels on run clean-8's build, and its hand-off (``release_1_2.rst``)
+- the partition's area trials for the spares (``area_trials.rst``)
+- the top on budget views of the partition (``top_8.rst``)
