@@ -1,7 +1,7 @@
 Raichur-EGS design review
 =========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault shown by a failing case, with the fix that went into the plan and the specification. R1 to R6 and m1 to m13 came from that review. R7 to R10 came from a further pass over the plan and were fixed in the specification. R11 and m14 to m16 were found while the floorplan and budgets were derived.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault shown by a failing case, with the fix that went into the plan and the specification. R1 to R6 and m1 to m13 came from that review. R7 to R10 came from a further pass over the plan and were fixed in the specification. R11 and m14 to m16 were found while the floorplan and budgets were derived. m17 to m21 were found in a reading of the spare cells, the area they need and the budgets held on both sides, before that work started.
 
 Bench runs are named by their plusarg, checks by their ``make`` target, and runs such as top-7 are rows of the runs table. The last column names the run or check that must show each case.
 
@@ -149,3 +149,28 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
      - minor
      - The spine's M6 straps end 2 um short of the partitions, so none lies against an M6 pin slot.
      - ``scripts/check_floorplan.tcl`` on the placed and final top (``make check-channels``, ``make check-floorplan-final``): no top M6 power strap within the M6 spacing of a partition M6 pin, with its fault test ``make check-review-fault``, detailed route of run top-7 with 0 violations
+   * - m17
+     - The spine's side of a partition budget was judged from the reference register's flat arrival, which moves with each build, and the top was timed and repaired only against the partition's real arrivals, so the spine could spend what the partition left unused. In run clean-8 the spine's side of ``pool_valid`` (``u_part0``) and ``csr_wdata`` (north copies) was short although flat slack was positive.
+     - minor
+     - Every budget counts from the copy's clock pin plus the partition's own mean insertion from its pin, late at SS and early at FF, which the partition's views stage measures. The top's stages read budget views that hold each port to the later of its budget and its real timing, so the top's repair keeps the spine's side.
+     - ``make budget-check`` in the own checks (both sides of every group, copy and mode, fails where either is short) and its fault test ``make budget-table-fault`` (a side made 20 ns short); run top-8 on run clean-8's partition (no short side in either mode, ``pool_valid`` of ``u_part0`` +28.0 ps and ``csr_wdata`` of the north copies +61.7 and +60.3 ps on the spine's side)
+   * - m18
+     - The ``shift`` SDC held every output only 0 ps after the partition's clock, while the ``func`` SDC holds the read and pool outputs 40 ps, so the spine's side of their hold read about 40 ps short in the ``shift`` mode by construction, although hold does not depend on the period.
+     - minor
+     - The ``shift`` SDC holds ``rd_``, ``pool_filled`` and the shown set 40 ps after the partition's clock, as the ``func`` SDC does.
+     - ``make budget-check`` (hold sides in both modes); run top-8 (no short hold side in the ``shift`` mode)
+   * - m19
+     - About 200 spare cells take 25 to 35 um2, while the partition's final utilization in run clean-8 (57.98%) was 5.7 um2 inside the floorplan check's 58.0%. The spares alone gave 58.05% (run part-16).
+     - minor
+     - Area was recovered at its causes before the spares went in: the shown set's port buffers (its budget moved), the tree's dummy loads, and one more row pair inside the frozen outline (the plan, Area by stage and origin).
+     - the floorplan check on the final partition of run clean-9 (57.3% with 224 spares, 28.46 um2), ``make check-floorplan-final``
+   * - m20
+     - A spare flop is a scan flop, so the scan stitching and restitching would put it on a chain with its inputs tied, the floorplan check's traced-chain count would count it, and a spare flop marked ``dont_touch`` stops the clock tree builder.
+     - minor
+     - The scan scripts skip the spares, the floorplan check counts spare flops apart from the traced chains, and spare flops are kept by a fixed placement status instead of ``dont_touch``.
+     - the floorplan check on the final partition of run clean-9 (5 chains of at most 832 flops, 16 spare flops off the chains) and its fault test in ``make check-floorplan-fault`` (a spare moved, resized and removed); ``make scan-shift`` (every chain at its planned length, a spare flop off the chains only where a tie cell drives its clock)
+   * - m21
+     - Meeting the SRAMs' 50 ps input hold by an earlier SRAM clock moves time from the path E3 to the macro inputs to the read path into E5, and the shift grows from FF to SS with the tree's insertion, so a trial judged at FF or before the tree would misjudge it.
+     - minor
+     - Such a trial is judged after the tree by setup from E3 to the macro inputs at SS and by the macros' hold at SS and FF. The area table shows 110 hold cells before SRAM inputs in run clean-8 (11.2 um2) and 81 in run clean-9, so the SRAM clocks were left as they are.
+     - ``make area-table`` (hold cells by protected pin), runs clean-8 and clean-9

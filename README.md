@@ -12,6 +12,10 @@ Flat timing across both levels had found what neither level's sign-off sees: sle
 
 The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason from a report, a review or a failing test.
 
+## Since release 1.2
+
+The flow at the head of `main` adds spare cells to both levels (224 in the partition, 210 in the spine, the plan's Spare cells), recovers the partition's area for them (the shown set's budget moved, no dummy loads in the partition's tree, one more row pair inside the frozen outline), times and repairs the top against the partition's budgets as well as its real arrivals, and fails `make signoff` where either side of a budget is short (`make budget-check`). Run clean-9, the first `make signoff` of that flow, gave SIGNOFF PASS on `egs_part` with 57.3% utilisation including the spares ([runs/clean_9.rst](runs/clean_9.rst)); the figures below are still those of release 1.2 until a clean run of the head signs off both levels.
+
 ## Targets and results
 
 Every figure below comes from run clean-8 on commit c090f8d ([runs/clean_8.rst](runs/clean_8.rst), sign-off reports in `build/signoff/<level>/report.json`, figures in `runs/signoff.csv`), unless its row names another run. Figures that pass through the SRAMs rest on their typical-only timing views with a 10% derate, so they are estimates.
@@ -54,7 +58,7 @@ Open (none of them a sign-off miss):
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
-- Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The split was moved once, from the routed top of run clean-6; another move needs another build.
+- Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The flow at the head times the top against the budgets, and run top-8 on clean-8's partition left no side short ([runs/top_8.rst](runs/top_8.rst)).
 - Thin margins in run clean-8: the partition's setup slack is +5.6 ps at SS, the top's hold slack +5.8 ps at FF on the index inputs (+5.2 ps flat), and the partition's final utilisation 58.0% against 56% with a 2-point tolerance.
 
 ## Release 1.2
