@@ -699,6 +699,16 @@ area-table-fault:
 	$(call expect_fail,area-table-fault,$(AREA_FAULT)/flow_line.log,$(call AREA_FAULT_TABLE,$(AREA_FAULT)/build),\
 	  "4_cts: .* um2. the flow's Design area reads 1[0-9]* um2")
 
+# Layout picture of each level's final database with its spare cells (and
+# their ties) drawn red, into <level>/reports/spares.png
+.PHONY: spare-image
+spare-image:
+	@for level in egs_part egs_top; do \
+	  env ODB=$(BUILD)/$$level/6_final.odb OUT=$(BUILD)/$$level/reports/spare_boxes.txt \
+	    $(OPENROAD) -threads 1 scripts/spare_boxes.tcl || exit 1; \
+	  $(LAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/$$level/reports/spare_boxes.txt \
+	    $(BUILD)/$$level/reports/spares.png --width 500 || exit 1; done
+
 # Channels, the spine, E2 against the crossbar band and top M6 straps
 check-channels:
 	env ODB=$(TOP)/$(OWN_STAGE).odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl

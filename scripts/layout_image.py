@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw the placement boxes that the flow writes (die, macros, cells, pins) as a PNG."""
+"""Draw the placement boxes that the flow or scripts/spare_boxes.tcl writes (die, macros,
+cells, taps, pins, spare cells) as a PNG."""
 
 import argparse
 import pathlib
@@ -14,6 +15,7 @@ STYLES = {
     "cell": (0x4f7cc0, True),
     "macro": (0xd8b26e, True),
     "pin": (0x2e7d32, True),
+    "spare": (0xd32f2f, True),
 }
 
 
@@ -30,6 +32,7 @@ def main():
     layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(STYLES)}
     die = None
     pins = []
+    spares = []
     for line in pathlib.Path(args.boxes).read_text().splitlines():
         kind, *values = line.split()
         box = db.DBox(*map(float, values))
@@ -37,6 +40,8 @@ def main():
             die = box
         if kind == "pin":
             pins.append(box)
+        elif kind == "spare":
+            spares.append(box)
         else:
             canvas.shapes(layers[kind]).insert(box)
     if die is None:
@@ -46,6 +51,9 @@ def main():
     grow = die.width() / args.width
     for box in pins:
         canvas.shapes(layers["pin"]).insert(box.enlarged(2 * grow, 0.3 * grow))
+    # Spare cells (spare_boxes.tcl) are a micron or two wide: grown to a few pixels
+    for box in spares:
+        canvas.shapes(layers["spare"]).insert(box.enlarged(1.5 * grow, 1.5 * grow))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
