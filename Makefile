@@ -595,6 +595,17 @@ clock-report-fault:
 	  $(OWN_ENV) DESIGN=egs_part RESULT_DIR=$(OWN)/fault/clock ODB=$(OWN)/fault/late_clock.odb CLOCK_TREE=1 \
 	  SDC=$(PART_SDC) MODE=func CORNER=ff $(OPENROAD) scripts/clock_report.tcl,\
 	  "valid_e3.* ps off")
+	env ODB=$(CLOCK_FAULT_DB) BAD_ODB=$(OWN)/fault/tied_clock.odb SPARE_ODB=$(OWN)/fault/spare_clock.odb \
+	  $(OPENROAD) tests/cases/damage_clock_tie.tcl > $(OWN)/fault/damage_clock_tie.log 2>&1 \
+	  || { tail -5 $(OWN)/fault/damage_clock_tie.log; exit 1; }
+	$(call expect_fail,clock-report-fault,$(OWN)/fault/clock_tied.log,\
+	  $(OWN_ENV) DESIGN=egs_part RESULT_DIR=$(OWN)/fault/clock ODB=$(OWN)/fault/tied_clock.odb CLOCK_TREE=1 \
+	  SDC=$(PART_SDC) MODE=func CORNER=ff $(OPENROAD) scripts/clock_report.tcl,\
+	  "valid_e3.*/CLK is clocked by 0 clocks")
+	$(call expect_fail,clock-report-fault,$(OWN)/fault/clock_spare.log,\
+	  $(OWN_ENV) DESIGN=egs_part RESULT_DIR=$(OWN)/fault/clock ODB=$(OWN)/fault/spare_clock.odb CLOCK_TREE=1 \
+	  SDC=$(PART_SDC) MODE=func CORNER=ff $(OPENROAD) scripts/clock_report.tcl,\
+	  "spare_.*_flop/CLK is clocked by 0 clocks")
 
 # Flat timing across both levels by stream and bank pair, in both modes
 FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST_OWN) PART_NETLIST=$(PART_NETLIST_OWN) CLOCK_TREE=$(OWN_TREE) FLAT_WORK=$(OWN)/egs_top/flat \

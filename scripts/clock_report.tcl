@@ -99,14 +99,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A spare flop (plan, Spare cells) holds its clock pin on a tie cell until a
+# metal change connects it, so no clock reaches it. Only such a flop may be
+# unclocked: its name must be a spare flop's and its clock net's driver a tie.
+proc tied_spare_flop {inst pin} {
+  if {![regexp {^spare_\w+_flop$} [$inst getName]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Insertion of every register, midway between its early and late arrival
 set arrivals [dict create]
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {$inst eq "NULL" || [is_stop $inst]} {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [tied_spare_flop $inst $pin]} {
+    incr tied_spares
+    continue
+  }
   if {[llength $clocks] != 1} {
     puts "FAIL  [get_full_name $pin] is clocked by [llength $clocks] clocks"
     exit 1
@@ -128,7 +152,7 @@ foreach pin [all_registers -clock_pins] {
 
 # Each clock: the spread of its port registers, and the worst against the mean of all its registers
 set misses 0
-puts "$design, $mode mode, $corner corner: $clocking, parasitics $parasitics"
+puts "$design, $mode mode, $corner corner: $clocking, parasitics $parasitics, $tied_spares spare flops with a tied clock left out"
 dict for {clock entries} $arrivals {
   set all {}
   set at_ports {}
