@@ -702,7 +702,7 @@ The kit's macros need 50 ps of hold at their inputs, at all corners. The flow's 
 Area by stage and origin
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run clean-8 the partition's standard cells grow from 3,260.5 um2 at synthesis to 4,506.3 um2 in the final database. That is 38% where the outline allows 20% (652.1 um2), and it puts the final utilization at 57.98% (17,146.6 of 29,573.6 um2 with the macros) instead of 56%. The floorplan and global placement spend the whole allowance before any repair on routed wires. The floorplan's scan flops add 303.3 um2 over the plain flops of synthesis, and its taps and endcaps add 137.5 um2. Global placement then adds 497.3 um2. Its port buffering puts a BUFx2 at each of the 1,658 ports (120.8 um2), and the timing-driven placer's repair adds 3,473 buffers (314.5 um2) and sizes up or replaces 827 port buffers, nearly all at outputs, for another 150.2 um2, while it removes the 1,208 buffers of synthesis (89.2 um2). The clock tree takes 167.3 um2 in 1,053 cells, of which 109.8 um2 are the tree builder's buffers and 53.9 um2 its dummy loads. Hold repair adds 1,097 HB4xp67 cells (112.0 um2), 1,068 of them at the clock tree stage. By the pin they protect, 587 are before flop D pins fed from an input port (59.9 um2), 377 before scan inputs (38.5 um2), 110 before SRAM inputs, each through the logic of the write path (11.2 um2), and 23 before other D pins (2.3 um2). Setup and electrical repair after placement add 24.3 um2 in all, and sizing up adds 5.1 um2 in 155 cells.
+The tables below are generated from run clean-10, the first clean build with the spares. Its partition's standard cells grow from 3,260.5 um2 at synthesis to 4,359.2 um2, and the final utilization is 57.33% of the taller core (16,999.6 of 29,650.8 um2 with the macros): the placer sizes up 751 port buffers by 39.2 um2 (the shown set keeps 410 ps of its period), the tree has no dummy loads, the 1,079 hold cells take 110.1 um2 and the spares 28.5 um2. Its spine grows from 2,615.9 to 4,573.0 um2, 305.2 um2 more than in run clean-8; most of it is 6,642 hold cells (484.5 um2, against 4,206 and 306.6 um2), of which 2,220 stand before D pins fed from a partition output, since the top's repair now also meets the partition's early budgets (Partition port budgets). The causes were read in run clean-8, before the spares. In run clean-8 the partition's standard cells grow from 3,260.5 um2 at synthesis to 4,506.3 um2 in the final database. That is 38% where the outline allows 20% (652.1 um2), and it puts the final utilization at 57.98% (17,146.6 of 29,573.6 um2 with the macros) instead of 56%. The floorplan and global placement spend the whole allowance before any repair on routed wires. The floorplan's scan flops add 303.3 um2 over the plain flops of synthesis, and its taps and endcaps add 137.5 um2. Global placement then adds 497.3 um2. Its port buffering puts a BUFx2 at each of the 1,658 ports (120.8 um2), and the timing-driven placer's repair adds 3,473 buffers (314.5 um2) and sizes up or replaces 827 port buffers, nearly all at outputs, for another 150.2 um2, while it removes the 1,208 buffers of synthesis (89.2 um2). The clock tree takes 167.3 um2 in 1,053 cells, of which 109.8 um2 are the tree builder's buffers and 53.9 um2 its dummy loads. Hold repair adds 1,097 HB4xp67 cells (112.0 um2), 1,068 of them at the clock tree stage. By the pin they protect, 587 are before flop D pins fed from an input port (59.9 um2), 377 before scan inputs (38.5 um2), 110 before SRAM inputs, each through the logic of the write path (11.2 um2), and 23 before other D pins (2.3 um2). Setup and electrical repair after placement add 24.3 um2 in all, and sizing up adds 5.1 um2 in 155 cells.
 
 In the spine the standard cells grow from 2,615.9 um2 to 4,267.8 um2 (63%). The scan flops (344.1 um2) again come first, then the placer's repair (254.4 um2, and 22.2 um2 at the ports), electrical repair at global route and at placement (208.3 and 115.0 um2, with 20.9 um2 of fanout repair), the taps (161.2 um2) and the clock tree (200.9 um2). The top's hold repair may not use the HB delay cells, so its 4,206 hold cells are BUFx2 (306.6 um2). Of these, 2,407 are before scan inputs and 1,397 before D pins fed from an input port.
 

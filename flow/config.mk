@@ -120,6 +120,9 @@ export ECO_SETUP_TARGET_PS ?= 5
 # The resizing round repairs slew and capacitance on the extracted wires
 # with this margin, in percent.
 export ECO_SLEW_MARGIN_PCT ?= 20
+# The top's round repairs to 30%: its incremental route rerouted net6692 of
+# run clean-10, untouched at 238.9 ps (25% under the limit), to 335.2 ps.
+export TOP_ECO_SLEW_MARGIN_PCT ?= 30
 
 # Partition views
 # Every data input of the partition's timing views gets this slew limit, the

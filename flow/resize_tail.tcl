@@ -33,6 +33,7 @@ report_stage_timing resize_after_route
 source flow/swaps.tcl
 repair_by_swaps min ff $::env(ECO_HOLD_TARGET_PS) $slower max $::env(ECO_GUARD_PS)
 repair_by_swaps max ss $::env(ECO_SETUP_TARGET_PS) $faster min $::env(ECO_GUARD_PS)
+repair_electrical_by_swaps $::env(ECO_GUARD_PS)
 write_report resize_swaps.txt [join $swaps \n]
 read_parasitics $result_dir/eco/5_resize
 report_stage_timing resize_after

@@ -134,3 +134,71 @@ proc repair_by_swaps {delay corner target_ps order guard_delay guard_ps} {
     }
   }
 }
+
+# Slew and capacitance misses left after routing
+# The resizing round's incremental route may reroute nets that its repair did
+# not touch: in run clean-10 the top's net6692 grew from 30.1 to 39.2 fF, and
+# its load read 335.2 ps against the 320 ps limit (runs/clean_10.rst). A swap
+# of the net's driver to its fastest flavour keeps the footprint and every
+# wire. It stays only where the other checks keep their worst or the guard.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
+proc repair_electrical_by_swaps {guard_ps} {
+  global swaps
+  set fastest {R SL L SL}
+  set setup [current_worst max]
+  set hold [current_worst min]
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      if {$inst_name ni $drivers} {
+        lappend drivers $inst_name
+      }
+    }
+  }
+  set changed 0
+  foreach name $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set cell [flavour_swap $inst $fastest]
+    if {$cell eq ""} {
+      continue
+    }
+    replace_cell $inst $cell
+    set setup_after [current_worst max]
+    set hold_after [current_worst min]
+    if {$setup_after < min($guard_ps, $setup) || $hold_after < min($guard_ps, $hold)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    set setup $setup_after
+    set hold $hold_after
+    lappend swaps "$name $master [get_property $inst ref_name]"
+    incr changed
+  }
+  puts [format "electrical swaps: %d drivers of slew or capacitance misses, %d swapped to their fastest flavour, %d misses left" \
+    [llength $drivers] $changed [llength [electrical_violators]]]
+}

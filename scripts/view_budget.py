@@ -26,6 +26,8 @@ TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
 TABLE = re.compile(r"^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(")
 OTHER_TABLE = re.compile(r"^\s*(rise_transition|fall_transition)\(")
 VALUES = re.compile(r'^(\s*values\(")(.*)("\);\s*)$')
+INDEX = re.compile(r'^\s*index_1\("(.*)"\);')
+LOAD = re.compile(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", re.M)
 
 
 def port_delays(sdc):
@@ -49,10 +51,20 @@ def budget(pin, direction, delays, clocks):
     return sides
 
 
+def at_load(index, values, load):
+    """A one-dimensional table's value at load, linear between its points and beyond its ends."""
+    if len(index) != len(values) or len(index) < 2:
+        sys.exit(f"view_budget: an output table has {len(index)} loads and {len(values)} values")
+    for number in range(1, len(index)):
+        if load <= index[number] or number == len(index) - 1:
+            low, high = index[number - 1], index[number]
+            return values[number - 1] + (values[number] - values[number - 1]) * (load - low) / (high - low)
+
+
 def rewrite(lib, out, name_suffix, bound, check):
-    """Copy lib to out with each table of bound's pins and arcs moved to check(value, bound)."""
+    """Copy lib to out with each table of bound's pins and arcs moved by check(arc, values, index, bound)."""
     changed = set()
-    pin = direction = arc = table = None
+    pin = direction = arc = table = index = None
     output = []
     for line in pathlib.Path(lib).read_text().splitlines(keepends=True):
         if line.startswith("library"):
@@ -66,13 +78,15 @@ def rewrite(lib, out, name_suffix, bound, check):
         elif match := TYPE.match(line):
             arc = match.group(1)
         elif match := TABLE.match(line):
-            table = match.group(1)
+            table, index = match.group(1), None
         elif OTHER_TABLE.match(line):
             table = None
+        elif table and (match := INDEX.match(line)):
+            index = [float(value) for value in match.group(1).replace('"', "").split(",")]
         elif (match := VALUES.match(line)) and table and (pin, arc) in bound:
             limit = bound[(pin, arc)]
             values = [float(value) for value in match.group(2).replace('"', "").split(",")]
-            moved = [check(arc, value, limit) for value in values]
+            moved = check(arc, values, index, limit)
             if moved != values:
                 changed.add(pin)
             line = match.group(1) + ",".join(f"{value:.5f}" for value in moved) + match.group(3)
@@ -97,6 +111,8 @@ def main():
     text = pathlib.Path(args.late_lib).read_text()
     if not re.search(r'time_unit\s*:\s*"?1ps"?', text):
         sys.exit(f"view_budget: {args.late_lib} does not give time in 1ps")
+    if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)", text):
+        sys.exit(f"view_budget: {args.late_lib} does not give capacitance in 1 fF, the SDC's unit")
 
     # Budget bound of every timed pin and arc
     arcs = {}
@@ -136,11 +152,27 @@ def main():
         sys.exit(f"view_budget: {len(missing)} timed ports have no -max or -min delay in {args.sdc}, "
                  f"for example {', '.join(missing[:5])}")
 
-    def later(arc, value, limit):
-        return max(value, limit)
+    load_match = LOAD.search(pathlib.Path(args.sdc).read_text())
+    if not load_match:
+        sys.exit(f"view_budget: {args.sdc} sets no output load (set_load ... [all_outputs])")
+    load = float(load_match.group(1))
 
-    def earlier(arc, value, limit):
-        return min(value, limit) if arc == "rising_edge" else max(value, limit)
+    def output_offset(arc, values, index, limit):
+        if index is None:
+            sys.exit(f"view_budget: an output table of arc {arc} has no index")
+        return limit - at_load(index, values, load)
+
+    def later(arc, values, index, limit):
+        if arc == "rising_edge":
+            offset = max(0.0, output_offset(arc, values, index, limit))
+            return [value + offset for value in values]
+        return [max(value, limit) for value in values]
+
+    def earlier(arc, values, index, limit):
+        if arc == "rising_edge":
+            offset = min(0.0, output_offset(arc, values, index, limit))
+            return [value + offset for value in values]
+        return [max(value, limit) for value in values]
 
     changed_late = rewrite(args.late_lib, args.late_out, "_budget", late, later)
     changed_early = rewrite(args.early_lib, args.early_out, "_budget", early, earlier)
