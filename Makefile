@@ -751,6 +751,11 @@ check-review-fault:
 	$(call expect_fail,check-review-fault,$(OWN)/fault/grid_check.log,\
 	  env ODB=$(OWN)/fault/grid.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
 	  "M5 straps in the spine: VDD [0-9]*" "M6 straps in the west channel: VDD 1")
+	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/grid_end.odb $(OPENROAD) tests/cases/damage_grid_end.tcl \
+	  > $(OWN)/fault/damage_grid_end.log 2>&1 || { tail -5 $(OWN)/fault/damage_grid_end.log; exit 1; }
+	$(call expect_fail,check-review-fault,$(OWN)/fault/grid_end_check.log,\
+	  env ODB=$(OWN)/fault/grid_end.odb $(FLOORPLAN_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl,\
+	  "M6 straps in the spine")
 	env ODB=$(TOP)/$(OWN_STAGE).odb BAD_ODB=$(OWN)/fault/spares.odb $(OPENROAD) tests/cases/damage_spares.tcl \
 	  > $(OWN)/fault/damage_spares.log 2>&1 || { tail -5 $(OWN)/fault/damage_spares.log; exit 1; }
 	$(call expect_fail,check-review-fault,$(OWN)/fault/spares_check.log,\

@@ -27,6 +27,55 @@ proc um {dbu} {
 # flops, and no spare outside the table. The counts go by region and cell.
 source flow/spares.tcl
 
+# Straps of one layer as {centre rail axis} entries, one entry a position
+proc strap_sequence {entries} {
+  set seen [dict create]
+  set sequence {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry centre rail
+    if {![dict exists $seen "$centre,$rail"]} {
+      dict set seen "$centre,$rail" 1
+      lappend sequence $entry
+    }
+  }
+  return $sequence
+}
+
+# The rails take turns across the region
+proc rails_alternate {entries} {
+  set previous ""
+  foreach entry [strap_sequence $entries] {
+    set rail [lindex $entry 1]
+    if {$rail eq $previous} {
+      return 0
+    }
+    set previous $rail
+  }
+  return 1
+}
+
+# The one strap more of one rail ends the pattern within one pitch of a die
+# edge: the rails alternate, so both ends belong to that rail, and one of
+# them must lie closer to its edge than the rail's own pitch.
+proc pattern_end_strap {entries die} {
+  set sequence [strap_sequence $entries]
+  if {[llength $sequence] < 3 || ![rails_alternate $entries]} {
+    return 0
+  }
+  set pitch [expr {[lindex $sequence 2 0] - [lindex $sequence 0 0]}]
+  set axis [lindex $sequence 0 2]
+  if {$axis eq "y"} {
+    set low [$die yMin]
+    set high [$die yMax]
+  } else {
+    set low [$die xMin]
+    set high [$die xMax]
+  }
+  set first [lindex $sequence 0 0]
+  set last [lindex $sequence end 0]
+  return [expr {$last > $high - $pitch || $first < $low + $pitch}]
+}
+
 proc check_spares {block} {
   global spare_prefix
   if {[catch {read_spare_plan [$block getName]} plan]} {
@@ -336,7 +385,12 @@ if {[$block getName] eq "egs_top"} {
     # the other, except where the plan gives the reason: the followpin rails
     # on M1 and M2 alternate from VSS, so a region may hold one more VSS rail,
     # and the M8 and M9 mesh crosses regions that are no whole number of its
-    # pitches, so either rail may show one more strap there.
+    # pitches, so either rail may show one more strap there. The spine's M5,
+    # M6 and M7 straps come in VSS and VDD pairs from one die edge, so the two
+    # rails must alternate across the spine; one strap more of one rail may
+    # stand only as the last of the pattern, within one pitch of the far die
+    # edge, where its twin would cross the edge (M6 VSS at 427.653 um in the
+    # 428.220 um die of run clean-10).
     set die [$block getDieArea]
     lassign [dict get $boxes u_part0] sw_x0 sw_y0 sw_x1 sw_y1
     lassign [dict get $boxes u_part1] se_x0 se_y0 se_x1 se_y1
@@ -354,6 +408,7 @@ if {[$block getName] eq "egs_top"} {
       "north-east margin" [list $ne_x0 $ne_y1 $ne_x1 [$die yMax]]]
     set strap_layers {M1 M2 M5 M6 M7 M8 M9}
     set counts [dict create]
+    set centres [dict create]
     foreach rail {VDD VSS} {
       set net [$block findNet $rail]
       if {$net eq "NULL"} {
@@ -373,6 +428,14 @@ if {[$block getName] eq "egs_top"} {
             lassign $box x0 y0 x1 y1
             if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
               dict incr counts "$layer,$region,$rail"
+              if {$region eq "spine" && $layer in {M5 M6 M7}} {
+                # Centre across the strap: y for a horizontal strap, x for an upright one
+                if {[$wire getDX] > [$wire getDY]} {
+                  dict lappend centres $layer [list [expr {([$wire yMin] + [$wire yMax]) / 2}] $rail y]
+                } else {
+                  dict lappend centres $layer [list [expr {([$wire xMin] + [$wire xMax]) / 2}] $rail x]
+                }
+              }
             }
           }
         }
@@ -401,8 +464,12 @@ if {[$block getName] eq "egs_top"} {
         } elseif {$layer in {M8 M9} && abs($vdd - $vss) > 1} {
           fault "$layer mesh straps in the $region: VDD $vdd, VSS $vss"
           incr grid_misses
-        } elseif {$layer ni {M1 M2 M8 M9} && $vdd != $vss} {
+        } elseif {$layer ni {M1 M2 M8 M9} && $vdd != $vss && !($region eq "spine" && abs($vdd - $vss) == 1
+                  && [pattern_end_strap [dict get $centres $layer] $die])} {
           fault "$layer straps in the $region: VDD $vdd, VSS $vss"
+          incr grid_misses
+        } elseif {$layer in {M5 M6 M7} && $region eq "spine" && ![rails_alternate [dict get $centres $layer]]} {
+          fault "$layer straps in the spine do not alternate between the rails"
           incr grid_misses
         }
       }
