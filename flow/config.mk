@@ -125,8 +125,12 @@ export ECO_SLEW_MARGIN_PCT ?= 20
 export TOP_ECO_SLEW_MARGIN_PCT ?= 30
 
 # Partition views
-# Every data input of the partition's timing views gets this slew limit, the
-# kit's own limit on its cells' inputs (default_max_transition of the ASAP7
-# libraries), so that the top repairs and signs off the slew at the pins
-# (scripts/view_limits.py).
-export VIEW_INPUT_MAX_TRANSITION_PS ?= 320
+# Every data input of the partition's timing views gets this slew limit, so
+# that the top repairs and signs off the slew at the pins (scripts/view_limits.py).
+# The kit's own limit is 320 ps, but the views' setup constraints are scalar,
+# taken at the partition SDC's driving cell, and the partition's hold cells at
+# its pins slow with the slew: in run clean-10 u_part2's req_write pin read
+# 164.7 ps flat, its HB4xp67 took 202.8 ps against 126.0 ps at 62.4 ps in
+# u_part0, and the partition's side of the budget was 18.6 ps short. At 150 ps
+# the top buffers the 131 pins that were over it.
+export VIEW_INPUT_MAX_TRANSITION_PS ?= 150
