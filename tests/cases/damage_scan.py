@@ -20,12 +20,14 @@ def main():
     flops = {}
     for match in FLOP.finditer(text):
         flops[match.group(2)] = (match.span(3), dict(PIN.findall(match.group(3))))
-    by_output = {pins["QN"].strip(): name for name, (_, pins) in flops.items()}
+    # Spare flops (plan, Spare cells) leave their output open and stand on no chain
+    by_output = {pins["QN"].strip(): name for name, (_, pins) in flops.items() if "QN" in pins}
 
     # A flop whose successor takes its output directly, and a third flop
     cut, follower = next((by_output[pins["SI"].strip()], name) for name, (_, pins) in sorted(flops.items())
                          if pins["SI"].strip() in by_output)
-    stuck = next(name for name in sorted(flops) if name not in (cut, follower) and "u_lane" in name)
+    stuck = next(name for name in sorted(flops) if name not in (cut, follower) and "u_lane" in name
+                 and "QN" in flops[name][1])
 
     edits = [
         (follower, "SI", flops[cut][1]["SI"]),
