@@ -481,6 +481,46 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not read
      - not read
      - not read
+   * - clean-9, clean clone of 95f08ad (trial: two sign-off files pulled in mid-run)
+     - ``egs_part``
+     - SIGNOFF PASS (28 checks)
+     - +5.3
+     - 0.0
+     - +12.2 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 17,000 (57.33%, with 224 spares)
+     - not read
+   * - clean-9
+     - ``egs_top``
+     - resizing round, stopped with the session
+     - -1.1 (budget views, after the ECO)
+     - not read
+     - +2.9 (FF)
+     - 0 in global route
+     - not read
+     - not read
+     - not read
+   * - clean-10, clean clone of a6deca3
+     - ``egs_part``
+     - SIGNOFF PASS (28 checks); ``--release`` passed (29)
+     - +5.3
+     - 0.0
+     - +12.2 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 17,000 (57.33%, with 224 spares)
+     - not read
+   * - clean-10
+     - ``egs_top``
+     - SIGNOFF FAIL (electrical: one slew miss); flat slew, budget check, clock report and floorplan check failed
+     - +9.6
+     - 0.0
+     - +8.5 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 124,514 (with taps)
+     - not read
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -520,3 +560,5 @@ Records:
 - the release runs of both levels on run clean-8's build, and its hand-off (``release_1_2.rst``)
 - the partition's area trials for the spares (``area_trials.rst``)
 - the top on budget views of the partition (``top_8.rst``)
+- the first make signoff with spares, a trial (``clean_9.rst``)
+- the clean make signoff meant for release 1.3, with its failures and their causes (``clean_10.rst``)

@@ -14,7 +14,9 @@ The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason 
 
 ## Since release 1.2
 
-The flow at the head of `main` adds spare cells to both levels (224 in the partition, 210 in the spine, the plan's Spare cells), recovers the partition's area for them (the shown set's budget moved, no dummy loads in the partition's tree, one more row pair inside the frozen outline), times and repairs the top against the partition's budgets as well as its real arrivals, and fails `make signoff` where either side of a budget is short (`make budget-check`). Run clean-9, the first `make signoff` of that flow, gave SIGNOFF PASS on `egs_part` with 57.3% utilisation including the spares ([runs/clean_9.rst](runs/clean_9.rst)); the figures below are still those of release 1.2 until a clean run of the head signs off both levels.
+The flow at the head of `main` adds spare cells to both levels (224 in the partition, 210 in the spine, the plan's Spare cells), recovers the partition's area for them (the shown set's budget moved, no dummy loads in the partition's tree, one more row pair inside the frozen outline), times and repairs the top against the partition's budgets as well as its real arrivals, and fails `make signoff` where either side of a budget is short (`make budget-check`).
+
+Run clean-10, the clean `make signoff` of commit a6deca3 meant for release 1.3, gave SIGNOFF PASS on `egs_part` (57.33% utilisation with the spares, and `signoff run --release` passed on it) but SIGNOFF FAIL on `egs_top` (one slew miss, 335.2 ps against 320 ps, on a net that the resizing round's incremental route made longer), and four own checks failed: flat slew (two pins), the budget check (the partition's side of six groups 1.4 to 18.6 ps short, from slow slews at its input pins), the clock report and the top's floorplan check (both on new geometry: spare flops with tied clocks, one more VSS strap on M6 in the taller slice), with two fault tests ([runs/clean_10.rst](runs/clean_10.rst)). The commits after it change the flow and the checks at each cause: budget views that keep the partition's drive, a 150 ps slew limit at the partition's inputs, a 30% slew margin and driver swaps in the top's resizing round, and the checks' rules for spares and the M6 pattern. No clean build has run them yet, so release 1.2 stays the signed-off release, and the figures below are still release 1.2's.
 
 ## Targets and results
 
@@ -58,7 +60,7 @@ Open (none of them a sign-off miss):
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
-- Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The flow at the head times the top against the budgets, and run top-8 on clean-8's partition left no side short ([runs/top_8.rst](runs/top_8.rst)).
+- Partition budgets as routed: in run clean-8 the spine's side of `pool_valid` is short by 27.3 ps in `u_part0` and 4.1 ps in `u_part2` of its 636 ps, and that of `csr_wdata` by 40.5 and 38.7 ps in the north copies, with positive flat slack through every pin (budget table in the integration notes). The flow at the head times the top against the budgets, and run top-8 on clean-8's partition left no side short ([runs/top_8.rst](runs/top_8.rst)); in run clean-10 every spine side held and six partition sides did not (slow slews at the partition's input pins, [runs/clean_10.rst](runs/clean_10.rst)).
 - Thin margins in run clean-8: the partition's setup slack is +5.6 ps at SS, the top's hold slack +5.8 ps at FF on the index inputs (+5.2 ps flat), and the partition's final utilisation 58.0% against 56% with a 2-point tolerance.
 
 ## Release 1.2
