@@ -33,6 +33,14 @@ Sign-off of ``egs_part`` gave SIGNOFF PASS (28 checks). The partition's stage in
    PASS  floorplan check (final): utilisation 57.3%, SLVT 3.9%, 5 chains of at most 832 flops and 16 spare flops
          off the chains, 256 spare and tie cells in 16 clusters as planned, 28.46 um2
 
+.. figure:: egs_part_spares.png
+
+   The final partition of run clean-10 (``make spare-image``): cells blue, SRAM macros brown, the 16 spare clusters red, drawn a few pixels larger than they are.
+
+.. figure:: egs_top_spares.png
+
+   The final top of run clean-10: the four copies brown, the spine's cells blue, its 15 spare clusters red.
+
 Area by stage, beside run clean-8
 ---------------------------------
 

@@ -65,4 +65,4 @@ Top
 
 The top was built on the routed partition's budget views. After global route it read -36.1 ps at SS against them, on ``req_wdata[145]`` of the north copies, whose last BUFx2 drives 20.5 fF to both north pins in 261.9 ps. The routed top read -21.7 ps of setup and -3.5 ps of hold before the ECO's swaps and -1.1 ps and +2.9 ps after them: setup from ``u_part0``'s ``pool_valid`` into the capture gate's enable, against the budget, and hold on ``idx_data[78]``, where the swaps again had no slower flavour (round 3: 7 failing endpoints, no swap). The resizing round found 79 slew violations and 9 hold endpoints below the 8 ps target, and inserted 79 buffers and 13 hold buffers (the partition's round inserted 3 hold buffers for 3 endpoints).
 
-Not read: the top's resizing round was still in detailed route when this record was written, so the top's final timing, its sign-off, the own checks (among them ``make budget-check``), the final floorplan check of the top and ``ir-split`` of this run are not known here.
+Not read: the top's resizing round was still in detailed route when this record was written, so the top's final timing, its sign-off, the own checks (among them ``make budget-check``), the final floorplan check of the top and ``ir-split`` of this run are not known here. A later attempt to finish this top's resizing round in the same folder was stopped by a memory guard, to leave room for run clean-10, whose partition and whose top up to the ECO repeat this run's figures (``clean_10.rst`` gives the rest).
