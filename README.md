@@ -87,7 +87,7 @@ The full sign-off run is
 
     make signoff
 
-which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults, run clean-4 3 hours 4 minutes and run clean-8 2 hours 59 minutes. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
+which builds both levels to GDS from a clean checkout, with the partition's views taken from its routed database. It then runs `signoff run` on the partition (beside the top's build) and on the top (reports in `build/signoff/<level>/`), and beside the latter the own checks of `make own-checks` on the final databases and the floorplan check on the final partition and top. Every step runs even when an earlier one has failed, and the run fails at the end with the names of the failed steps. A level whose misses all stand in `signoff/pending` gets SIGNOFF OPEN, which does not fail the run, and the verdict of each level is printed last. Run clean-2 took 3 hours 36 minutes with the defaults, run clean-4 3 hours 4 minutes, run clean-8 2 hours 59 minutes and run clean-10, with the spares and the partition's release run beside it, 4 hours 23 minutes. `make area-table RUN=<run>` writes the cell area of both levels by stage and origin into `doc/area_table.rst`, and `make spare-image` draws each level's final database with its spare cells into `build/<level>/reports/spares.png`. `THREADS` sets the flow's threads (8 by default), `SIGNOFF_JOBS` the jobs of `signoff run` (6 by default), and `SIGNOFF_FLAGS` extra flags of both signoff runs, `--record` for the run whose figures go into `runs/signoff.csv`.
 
 `make handoff` copies the views of the last build into `build/handoff/`, and fails with a list of the missing files if any view has not been built. `make handoff` also writes the delivered SDCs, which name each port reference as a register clock pin, one file a level, mode and corner, so that they load without the sign-off command. `make handoff-timing` checks the copies against their manifest, holds the slice GDS to the frozen outline (368.928 x 428.220 um), requires every endpoint slack of the delivered SDCs to equal that of the flow's SDCs at SS, TT and FF in both modes, and runs flat timing on the delivered netlists, SPEF and SDC in both modes.
 
