@@ -521,6 +521,16 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - 124,514 (with taps)
      - not read
+   * - top-9, the head's views and resizing round on run clean-10's partition (scratch folder)
+     - ``egs_top``
+     - global route, stopped in detailed route
+     - -22.6
+     - not read
+     - +12.2 (FF)
+     - not read
+     - not run
+     - 124,501 (with taps)
+     - not read
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -562,3 +572,4 @@ Records:
 - the top on budget views of the partition (``top_8.rst``)
 - the first make signoff with spares, a trial (``clean_9.rst``)
 - the clean make signoff meant for release 1.3, with its failures and their causes (``clean_10.rst``)
+- the top with the head's views and resizing round on run clean-10's partition (``top_9.rst``)
