@@ -26,7 +26,7 @@ Views
      - ``egs_part.gds``, ``egs_part.lef``
    * - Liberty of ``egs_part`` at SS, TT and FF
      - timing of the top by its blocks
-     - ``egs_part_ss.lib``, ``egs_part_tt.lib``, ``egs_part_ff.lib``, written one session a corner from the routed partition, without a driving cell, with a ``max_transition`` on every data input (from commit 81df610: the inputs' constraints are scalars taken at the SDC's driving cell, so the chip must hold the slew at the pin; 320 ps up to release 1.2, 150 ps at the head since run clean-10, the plan's Partition port budgets), and ``egs_part_<corner>_early.lib`` with each output's early arrival, for hold (read with ``read_liberty -min``)
+     - ``egs_part_ss.lib``, ``egs_part_tt.lib``, ``egs_part_ff.lib``, written one session a corner from the routed partition, without a driving cell, with a ``max_transition`` on every data input (from commit 81df610: the inputs' constraints are scalars taken at the SDC's driving cell, so the chip must hold the slew at the pin; 320 ps up to release 1.2, 150 ps at the head since run clean-10, and at the head the partition's repair closes the setup side of its input budgets at that slew, while its delivered SDCs keep the ``BUFx2`` driving cell, the plan's Partition port budgets), and ``egs_part_<corner>_early.lib`` with each output's early arrival, for hold (read with ``read_liberty -min``)
    * - final netlists of both levels and the flat slice
      - gate simulation, equivalence, chip timing
      - ``egs_top.v``, ``egs_part.v``, ``egs_top_flat.v``

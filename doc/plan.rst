@@ -1188,7 +1188,7 @@ The pool group was first given 200 ps inside the partition. A trial synthesis of
 
 Flat timing of run clean-8 (both levels, extracted parasitics, propagated clocks) meets setup and hold in both modes, and the table gives the thinnest setup figures at SS. Figures on paths through the SRAMs are estimates, because the SRAMs have typical-only views.
 
-The partition's input budgets assume each input driven by a ``BUFx2`` with no wire, and the partition's timing views give its inputs scalar constraints taken at that slew. Run clean-4 (commit 29c8326), whose partition puts an HB delay cell on 574 of its 593 input ports, missed the whole slice by 15.8 ps at SS on E2 to E3 write data of ``u_part3``: a spine buffer beside the E2 registers drives both north copies' pins, 156 um north, and the far end's 704 ps slew takes the HB4 cell from about 140 ps to 373 ps. Since commit 81df610 the views limit the slew at every data input to the kit's 320 ps, so that the top repairs those nets, and flat timing checks slew across the partition edge. The 320 ps still let the budgets' partition side fall short: in run clean-10 ``u_part2``'s ``req_write`` pin read 164.7 ps flat, its HB4xp67 took 202.8 ps against 126.0 ps at 62.4 ps in ``u_part0``, and six groups' partition side was 1.4 to 18.6 ps short of its share. The head's views limit the inputs to 150 ps (``VIEW_INPUT_MAX_TRANSITION_PS``), which 131 partition pins of run clean-10's top exceeded; no clean build has run with it yet.
+The partition's input budgets assume each input driven by a ``BUFx2`` with no wire, and the partition's timing views give its inputs scalar constraints taken at that slew. Run clean-4 (commit 29c8326), whose partition puts an HB delay cell on 574 of its 593 input ports, missed the whole slice by 15.8 ps at SS on E2 to E3 write data of ``u_part3``: a spine buffer beside the E2 registers drives both north copies' pins, 156 um north, and the far end's 704 ps slew takes the HB4 cell from about 140 ps to 373 ps. Since commit 81df610 the views limit the slew at every data input to the kit's 320 ps, so that the top repairs those nets, and flat timing checks slew across the partition edge. The 320 ps still let the budgets' partition side fall short: in run clean-10 ``u_part2``'s ``req_write`` pin read 164.7 ps flat, its HB4xp67 took 202.8 ps against 126.0 ps at 62.4 ps in ``u_part0``, and six groups' partition side was 1.4 to 18.6 ps short of its share. The views now limit the inputs to 150 ps (``VIEW_INPUT_MAX_TRANSITION_PS``), which 131 partition pins of run clean-10's top exceeded. That limit alone left one side short: run top-9, a top built on the 150 ps views, read ``req_write`` of ``u_part3`` 4.3 ps short on the partition's side at 104.5 ps (run top-9's record), since the partition closed its side at the ``BUFx2``'s sharp edge: timed at SS with the slew set on every data input, ``req_write``'s worst input path lost 33.7 ps from an ideal edge to 100 ps. At the head the partition's repair stages read its SDCs with ``input_slew_closure`` set (``PART_REPAIR_INPUT_SLEW_CLOSURE``), which times the setup side of every data input at the views' limit (``set_input_transition -max`` at the SDC's ``input_slew_max``, 150 ps) and keeps the ``BUFx2`` for hold, where the sharp edge is the worse case; the final reports, the views and sign-off keep the ``BUFx2`` on both edges, since sign-off's ``sdc`` check wants a driving cell on both (a trial SDC without it failed there in CI's early run). The views stage fails where the SDC's figure and ``VIEW_INPUT_MAX_TRANSITION_PS`` differ. Read on run clean-11's routed partition at SS, the 150 ps edge leaves four groups short (``csr_addr`` -36.6 ps, ``csr_wdata`` -14.7, ``req_write`` -11.2, ``csr_write`` -8.4), each through an HB4xp67 at the pin, which the partition's repair stages now see, so that its side holds for any slew up to the limit that the top must meet. No build has run it through yet.
 
 The output side had the matching fault. The views' output tables lump the partition's wire from each output's driver to its port into the pin capacitance and leave out its resistance. In run clean-4b, 182 of the 1,080 output drivers sat more than 50 um inside the partition (up to 118 um), because the placer may put a port buffer anywhere on the line from its driver to the port at the same wire length, and flat timing read up to 355 ps of slew on top cells that such outputs drive where the top's own timing read about half. Since commit e37d4ec the global placement stage moves each output's port buffer next to its port (``flow/port_buffers.tcl``), so that the buffer drives only the top's wire, as the view describes it, and the partition's own repair sees and buffers the inner wire. Run clean-5 then missed setup by 7.8 ps on ``lane_valid``, whose input buffer sat 88 um inside the partition, so that the specification's ``BUFx2`` driver drove the inner wire; since commit ece5113 the input port buffers move next to their ports too. In run clean-8 every output driver lies within 9.7 um of its port after placement and within 10.4 um in the final database, and every input's farthest cell within 8.0 and 11.3 um. With the buffer at the port its size no longer follows the inner wire, and at the specification's 5 fF repair would leave a ``BUFx2``, which the top's load slows by up to 120 ps at SS: the top's wire and pins on a partition output measured 13 fF at the median, 26 fF at the 90th percentile and 52 fF at most in run clean-4b. The partition's repair stages therefore size its outputs for 25 fF, while its views, its final reports and sign-off keep the specification's 5 fF.
 

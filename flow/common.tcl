@@ -106,6 +106,13 @@ proc make_level_tracks {} {
 # error here, where the timer would only warn.
 proc read_constraints {sdc} {
   set ::scan_en_free 1
+  # The partition's repair stages close the setup side of its inputs at the
+  # views' slew limit (see REPAIR_INPUT_SLEW_CLOSURE in flow/config.mk). Its
+  # SDC then sets that edge in place of the driving cell's.
+  if {[info exists ::env(REPAIR_INPUT_SLEW_CLOSURE)] && $::env(REPAIR_INPUT_SLEW_CLOSURE)} {
+    set ::input_slew_closure 1
+    set ::skip_driving_cell 1
+  }
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]

@@ -55,6 +55,15 @@ export TOP_PORT_BUFFERS_AT_PORTS ?= 1
 # which the top's load slows by up to 120 ps. The repair stages size for this
 # load instead; the final reports, the views and sign-off keep 5 fF.
 export PART_REPAIR_OUTPUT_LOAD_FF ?= 25
+# The top holds the slew at every partition data input to the views' limit
+# (VIEW_INPUT_MAX_TRANSITION_PS), and most inputs meet an HB delay cell at the
+# pin, whose delay grows with that slew: run top-9 read req_write of u_part3
+# 4.3 ps short on the partition's side at 104.5 ps, a side that the partition
+# had closed at the BUFx2's sharp edge. With this set, the repair stages read
+# the partition's SDC with input_slew_closure, which times the setup side of
+# every data input at the SDC's input_slew_max and the hold side at the BUFx2;
+# the final reports, the views and sign-off keep the BUFx2 on both edges.
+export PART_REPAIR_INPUT_SLEW_CLOSURE ?= 1
 
 # Clock tree
 # Clock wires are estimated on M5, where the tree is routed. The partition's

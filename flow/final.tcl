@@ -3,9 +3,10 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/backend.tcl
 
-# The final reports time the ports at the specification's load, as sign-off
-# does, not at the load that the repair stages sized for.
-unset -nocomplain ::env(REPAIR_OUTPUT_LOAD_FF)
+# The final reports time the ports at the specification's load and driving
+# cell, as sign-off does, not at the load and slew that the repair stages
+# sized for.
+unset -nocomplain ::env(REPAIR_OUTPUT_LOAD_FF) ::env(REPAIR_INPUT_SLEW_CLOSURE)
 
 load_stage $result_dir/5_resize.odb
 set ::clock_tree_built 1

@@ -17,6 +17,14 @@ if {[info exists ::env(SPEF_PREFIX)]} {
 # views are written without one.
 set ::skip_driving_cell 1
 read_constraints $::env(SDC)
+# The partition closes its side of each input budget at the slew that the
+# views allow at its inputs, so the two figures must agree.
+if {![info exists ::input_slew_max]
+    || $::input_slew_max != $::env(VIEW_INPUT_MAX_TRANSITION_PS)} {
+  utl::error FLW 133 "the SDC's input_slew_max\
+    ([expr {[info exists ::input_slew_max] ? $::input_slew_max : {not set}}] ps) differs\
+    from VIEW_INPUT_MAX_TRANSITION_PS ($::env(VIEW_INPUT_MAX_TRANSITION_PS) ps)"
+}
 if {![info exists ::env(SPEF_PREFIX)]} {
   estimate_parasitics -placement
 }

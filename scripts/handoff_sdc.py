@@ -17,8 +17,10 @@ from pathlib import Path
 CORNERS = ("ss", "tt", "ff")
 
 # Flow settings as sign-off reads the SDC: the tree is built, scan_en is held
-# and the inputs have their driving cell.
-SETTINGS = {"clock_tree_built": True, "scan_en_free": False, "skip_driving_cell": False}
+# and the inputs have their driving cell on both edges, not the slew at which
+# the partition's repair stages close its inputs.
+SETTINGS = {"clock_tree_built": True, "scan_en_free": False, "skip_driving_cell": False,
+            "input_slew_closure": False}
 
 FORBIDDEN = ("{*}", "at_mean_arrival", "mean_clock_arrival", "source ", "::", "proc ", "if {")
 

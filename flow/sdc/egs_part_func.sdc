@@ -36,6 +36,20 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
 if {!([info exists ::skip_driving_cell] && $::skip_driving_cell)} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
+# The top drives a data input over a channel, and the views limit the slew at every data input to
+# input_slew_max (the flow's VIEW_INPUT_MAX_TRANSITION_PS, which the views stage checks against this figure).
+# Most data inputs (574 of 593 in run clean-10) meet an HB delay cell at the pin, whose delay grows with that
+# slew (in run clean-10 126.0 ps at 62.4 ps and 202.8 ps at 164.7 ps), so the flow's repair stages set
+# input_slew_closure, and with it skip_driving_cell, to close the partition's setup side of every input budget
+# at the limit, and its hold side at the BUFx2's sharp edge, where a fast edge is the worse case. The input
+# delay is the spine's share up to the pin, its driver included, so the setup side adds no driver delay.
+# Sign-off reads the BUFx2 on both edges above.
+set input_slew_max 150
+if {[info exists ::input_slew_closure] && $::input_slew_closure} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_input_transition -max $input_slew_max [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
