@@ -523,14 +523,35 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not read
    * - top-9, the head's views and resizing round on run clean-10's partition (scratch folder)
      - ``egs_top``
-     - global route, stopped in detailed route
-     - -22.6
+     - final; sign-off's timing, electrical, clock, IR and power checks passed (no DRC or LVS run); budget check failed on one partition side
+     - +9.3 (flow's timer)
      - not read
+     - +7.3 (flow's timer)
+     - 0 in global route
+     - 0 (router), sampled deck not run
+     - 124,533 (with taps)
+     - not read
+   * - clean-11, clean make signoff of 8112fbe, partition
+     - ``egs_part``
+     - SIGNOFF PASS (28), ``--release`` PASS (29)
+     - +5.3
+     - 0.0
      - +12.2 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - 17,000 (57.33%, with 224 spares)
      - not read
-     - not run
-     - 124,501 (with taps)
+   * - clean-11, top
+     - ``egs_top``
+     - final; clock report failed (one port register 54.7 ps after the mean at SS); sign-off and the other own checks not read at this writing
+     - +5.8 (flow's timer)
      - not read
+     - +8.5 (flow's timer)
+     - 0 in global route
+     - 0 (router)
+     - 124,530 (with taps)
+     - not read
+
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
 Records:
@@ -573,3 +594,4 @@ Records:
 - the first make signoff with spares, a trial (``clean_9.rst``)
 - the clean make signoff meant for release 1.3, with its failures and their causes (``clean_10.rst``)
 - the top with the head's views and resizing round on run clean-10's partition (``top_9.rst``)
+- the second clean make signoff meant for release 1.3, whose top failed the clock report (``clean_11.rst``)
