@@ -198,6 +198,94 @@ proc delay_early_port_registers {clock limit buffer} {
   }
 }
 
+# Late port registers
+# The tree builder can hang a leaf buffer far from its branch driver: in run
+# clean-11 the top's leaf clkbuf_leaf_29 stood 76 um from its driver, which
+# reached it at 101 ps of slew, and its one port register, out_valid, was
+# clocked 54.7 ps after the mean at SS in sign-off (38 ps after the tree, 49
+# after global route). A delay buffer cannot make a register earlier, so a
+# port register more than LIMIT ps after the mean at SS moves to the nearest
+# other leaf net behind the same clock gate that clocks a register within
+# RADIUS um of it within LIMIT ps of the mean, for up to three rounds.
+proc hasten_late_port_registers {clock limit radius} {
+  set registers [port_registers]
+  set reach [expr {$radius * 1000}]
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {1e12 * [dict get $means ss]}]
+    # Each leaf net's register clock pins, with their places and arrivals
+    set leaves {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || ![regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend leaves [[$iterm getNet] getName] [list $x $y [expr {1e12 * [dict get $corners ss]}]]
+    }
+    set moved 0
+    dict for {pin corners} $pins {
+      set arrival [expr {1e12 * [dict get $corners ss]}]
+      if {$arrival <= $mean + $limit || ![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set gate [clock_gate_of $iterm]
+      lassign [$iterm getAvgXY] ok x y
+      # Nearest register of every other leaf net clocked within the window
+      set candidates {}
+      dict for {other sinks} $leaves {
+        if {$other eq [$net getName]} {
+          continue
+        }
+        set nearest ""
+        foreach sink $sinks {
+          lassign $sink sx sy sarrival
+          set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+          if {$distance <= $reach && abs($sarrival - $mean) <= $limit
+              && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $other $sarrival]
+          }
+        }
+        if {$nearest ne ""} {
+          lappend candidates $nearest
+        }
+      }
+      set target ""
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance other sarrival
+        set other_net [[ord::get_db_block] findNet $other]
+        set sink ""
+        foreach other_iterm [$other_net getITerms] {
+          if {[$other_iterm isInputSignal]} {
+            set sink $other_iterm
+            break
+          }
+        }
+        if {$sink ne "" && [clock_gate_of $sink] eq $gate} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target eq ""} {
+        puts [format "late port register %s: %.1f ps at SS, no leaf within %d um clocks near the mean"           [get_full_name $pin] $arrival $radius]
+        continue
+      }
+      lassign $target distance other sarrival
+      puts [format "late port register %s: %.1f ps at SS against a mean of %.1f ps, moved from %s to %s (%.1f um, its register %.1f ps)"         [get_full_name $pin] $arrival $mean [$net getName] $other [expr {$distance / 1000.0}] $sarrival]
+      $iterm disconnect
+      $iterm connect [[ord::get_db_block] findNet $other]
+      incr moved
+    }
+    puts [format "late port registers, round %d: mean %.1f ps at SS, %d registers moved" $round $mean $moved]
+    if {!$moved} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # The clock gate that a register clock pin hangs behind, through buffers, or
 # "" for the ungated tree
 proc clock_gate_of {iterm} {

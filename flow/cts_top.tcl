@@ -31,6 +31,10 @@ report_clock_tree cts_tree {core_clk fab_clk}
 report_block_clocks cts_tree egs_part core_clk
 report_stage_timing cts_tree
 
+# Port registers clocked late (sign-off bound 47.05 ps from the mean at SS;
+# the wires after global route added 11 ps to the worst in run clean-11)
+hasten_late_port_registers core_clk 30 30
+
 # Repair at both corners
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
   -repair_tns 100
