@@ -543,12 +543,12 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - not read
    * - clean-11, top
      - ``egs_top``
-     - final; clock report failed (one port register 54.7 ps after the mean at SS); sign-off and the other own checks not read at this writing
-     - +5.8 (flow's timer)
-     - not read
-     - +8.5 (flow's timer)
+     - SIGNOFF FAIL (clocks: one port register 54.7 ps after the mean at SS); clock report and budget check failed, flat timing passed
+     - +6.1
+     - 0.0
+     - +9.5 (FF)
      - 0 in global route
-     - 0 (router)
+     - 0 (router), sampled deck passed
      - 124,530 (with taps)
      - not read
 

@@ -16,7 +16,7 @@ The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason 
 
 The flow at the head of `main` adds spare cells to both levels (224 in the partition, 210 in the spine, the plan's Spare cells), recovers the partition's area for them (the shown set's budget moved, no dummy loads in the partition's tree, one more row pair inside the frozen outline), times and repairs the top against the partition's budgets as well as its real arrivals, and fails `make signoff` where either side of a budget is short (`make budget-check`).
 
-Two clean builds meant for release 1.3 have not made it. Run clean-10 (commit a6deca3) passed the partition's sign-off and release runs but failed the top's sign-off on one slew miss and four own checks ([runs/clean_10.rst](runs/clean_10.rst)); the commits after it fixed each cause, and run top-9, a top built on clean-10's partition with those fixes, cleared them all but one partition side of the budget check, `req_write` of `u_part3` 4.3 ps short at 104.5 ps of slew ([runs/top_9.rst](runs/top_9.rst)). Run clean-11 (commit 8112fbe) again passed the partition's sign-off and release runs (57.33% with the spares, setup +5.3 ps, hold +12.2 ps) and failed the clock report of the top: one port register, `u_pool_output.out_valid`, is clocked 54.7 ps after the mean at SS against the 47.05 ps bound, behind a leaf buffer 76 um from its branch driver ([runs/clean_11.rst](runs/clean_11.rst)). The head now closes the partition's setup side of every input at the views' 150 ps slew limit in its repair stages (sign-off keeps the `BUFx2` driver). The top's tree has no correction for a late port register yet. Release 1.2 stays the signed-off release, and the figures below are still release 1.2's.
+Two clean builds meant for release 1.3 have not made it. Run clean-10 (commit a6deca3) passed the partition's sign-off and release runs but failed the top's sign-off on one slew miss and four own checks ([runs/clean_10.rst](runs/clean_10.rst)); the commits after it fixed each cause, and run top-9, a top built on clean-10's partition with those fixes, cleared them all but one partition side of the budget check, `req_write` of `u_part3` 4.3 ps short at 104.5 ps of slew ([runs/top_9.rst](runs/top_9.rst)). Run clean-11 (commit 8112fbe) again passed the partition's sign-off and release runs (57.33% with the spares, setup +5.3 ps, hold +12.2 ps) and gave SIGNOFF FAIL on `egs_top` on one check, `clocks`: one port register, `u_pool_output.out_valid`, is clocked 54.7 ps after the mean at SS against the 47.05 ps bound, behind a leaf buffer 76 um from its branch driver; the clock report failed on it too, and the budget check on the same `req_write` side as top-9 (-15.0 ps at 110.0 ps of slew), while flat timing passed ([runs/clean_11.rst](runs/clean_11.rst)). The head now closes the partition's setup side of every input at the views' 150 ps slew limit in its repair stages (sign-off keeps the `BUFx2` driver), and the top's tree stage moves a port register clocked over 30 ps late to a nearby leaf that clocks near the mean. Neither has run in a full build yet. Release 1.2 stays the signed-off release, and the figures below are still release 1.2's.
 
 ## Targets and results
 
