@@ -260,7 +260,7 @@ Clocks
 
 ``core_clk`` enters on the south edge within the spine and runs north as a buffered trunk to the root of the tree. The tree builder roots its tree at the middle of the sinks, and because the partitions' clock and reset pins sit at their centre ends, that middle lies near the spine centre. From the root the tree feeds the south-end port registers, the centre registers, the output registers and the four partition clock pins. It balances the spine registers against the partitions' internal latency, which it reads from their timing views. In run clean-8 the port is at x = 177.296 um, the trunk has two buffers at y = 41 and 112 um, and the root buffer sits at y = 171.5 um, 42 um south of the centre line.
 
-Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew. The tree builder can still hang a leaf far from its branch driver: in run clean-11 the leaf of ``u_pool_output.out_valid`` stood 76 um from its driver, which reached it at 101 ps of slew, and that one port register was clocked 54.7 ps after the mean at SS in the final database (37.8 ps after the tree, 49.1 after global route). Since then the top's tree stage moves each port register more than 30 ps after the mean at SS to the nearest other leaf net behind the same clock gate that clocks a register within 30 um of it within 30 ps of the mean (``hasten_late_port_registers``), for up to three rounds; a delay buffer could only make such a register later. On run clean-11's placement the stage moved ``out_valid`` 5.9 um to the next leaf, whose register there is clocked 15.2 ps after the mean; no full build has run it yet.
+Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew. The tree builder can still hang a leaf far from its branch driver: in run clean-11 the leaf of ``u_pool_output.out_valid`` stood 76 um from its driver, which reached it at 101 ps of slew, and that one port register was clocked 54.7 ps after the mean at SS in the final database (37.8 ps after the tree, 49.1 after global route). Since then the top's tree stage moves each port register more than 30 ps after the mean at SS to the nearest other leaf net behind the same clock gate that clocks a register within 30 um of it within 30 ps of the mean (``hasten_late_port_registers``), for up to three rounds; a delay buffer could only make such a register later. On run clean-11's placement the stage moved ``out_valid`` 5.9 um to the next leaf, whose register there is clocked 15.2 ps after the mean, and after global route the latest port register stood 29.6 ps after the mean, where clean-11 read 49.1 ps; no full build has run it yet.
 
 Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. While the tree is built, a flop stands in for each SRAM clock pin, and afterwards the SRAM gets its own buffer on the branch that fed the stand-in. The south tier's clock pins lie far from the flops, so an SRAM whose clock still arrives after the registers' mean at SS moves one branch up, up to three times. The tree builder balances the gated branches only coarsely, so each clock gate whose registers run more than 10 ps ahead of the ungated ones gets one more buffer, and each port register more than 30 ps ahead of the mean gets one too. In run part-9 routing moved one register 7 ps further than the tree stage read it, which is why that step aims at 30 ps and not at the 47 ps of sign-off. The stage stops with an error if the mean insertion at SS is over 320 ps.
 

@@ -67,7 +67,7 @@ Fixes after this build
 ----------------------
 
 - Budget check: commit 0de30be, above.
-- Clock report and sign-off ``clocks``: commit f9dd37e moves a port register clocked more than 30 ps after the mean at SS to a nearby leaf net behind the same gate that clocks within 30 ps of the mean (``hasten_late_port_registers`` in the top's tree stage). Run again on this build's top placement, the tree stage moved ``out_valid`` 5.9 um to ``clknet_leaf_30_core_clk_regs``, and the port registers' latest arrival after the tree fell from 585.4 to 574.2 ps (mean 547.6 ps), with the same setup and hold after the stage's repair (-14.9 / +13.4 ps).
+- Clock report and sign-off ``clocks``: commit f9dd37e moves a port register clocked more than 30 ps after the mean at SS to a nearby leaf net behind the same gate that clocks within 30 ps of the mean (``hasten_late_port_registers`` in the top's tree stage). Run again on this build's top placement, the tree stage moved ``out_valid`` 5.9 um to ``clknet_leaf_30_core_clk_regs``, and the port registers' latest arrival after the tree fell from 585.4 to 574.2 ps (mean 547.6 ps), with the same setup and hold after the stage's repair (-14.9 / +13.4 ps). Its global route (scratch, 4 threads, so not the same route as this build's 8) then read the port registers' latest 29.6 ps after the mean of all registers at SS (591.3 against 561.7 ps), where this build read 49.1 ps (610.0 against 560.9 ps), and setup and hold +17.8 / +13.2 ps after the stage's repair.
 
 Neither fix has yet run in a full build.
 
