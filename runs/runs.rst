@@ -551,6 +551,16 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router), sampled deck passed
      - 124,530 (with taps)
      - not read
+   * - part-17, input setup timed at 150 ps of slew (scratch folder)
+     - ``egs_part``
+     - ECO (resizing round not run)
+     - -54.8 (one slew-limited output; every input group positive)
+     - not read
+     - +12.3 (FF)
+     - 0 in global route
+     - 0 (router)
+     - 17,005 after global route
+     - not read
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -595,3 +605,4 @@ Records:
 - the clean make signoff meant for release 1.3, with its failures and their causes (``clean_10.rst``)
 - the top with the head's views and resizing round on run clean-10's partition (``top_9.rst``)
 - the second clean make signoff meant for release 1.3, whose top failed the clock report (``clean_11.rst``)
+- the partition with its input setup timed at the views' slew limit, up to the ECO (``part_17.rst``)
