@@ -1,7 +1,16 @@
 Clean-11: the second build meant for release 1.3, whose top failed the clock report
 ====================================================================================
 
-Run clean-11 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of commit 8112fbe with an empty ``build/`` and the specification's lock beside the clone. It started at 08:37. The top's sign-off gave ``SIGNOFF FAIL egs_top (not signed off): 28 passed; failed: clocks``, and two own checks failed, ``clock-report`` and ``budget-check``, each read to its cause below. This record was written while the own checks' fault tests, the final floorplan check and ``ir-split`` were still running; what they gave is not in it. This build is not release 1.3.
+Run clean-11 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of commit 8112fbe with an empty ``build/`` and the specification's lock beside the clone. It started at 08:37 and ended at 14:43 (6 hours 6 minutes, with the partition's release run, a top trial, a partition trial and CI trials sharing the machine; the top's global route took 69 minutes and the resizing round's second route 50). It ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS egs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL egs_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: failed: own-checks signoff-top
+   own-checks: failed: clock-report budget-check
+
+Each failure is read to its cause below. Every fault test passed (``scan-shift-fault``, ``clock-report-fault`` and the others that failed in run clean-10 among them), as did ``scan-shift``, ``scan-in-loads``, ``four-state``, ``flat-timing``, ``check-channels``, the final floorplan check of both levels and ``ir-split``. This build is not release 1.3.
 
 Partition
 ---------
