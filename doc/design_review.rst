@@ -62,7 +62,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
    * - R10
      - An AHB access already in flight when core reset starts answered OKAY with cleared data. The spine was out of reset when the request arrived, the partition's counter was cleared later in the access, and only the arrival was checked.
      - serious
-     - The in-reset bit is set if the spine or any partition is in reset in any cycle from the request's arrival to the capture of its response.
+     - The in-reset bit is set if a spine or partition flop is held in reset at any edge from the access's issue to the capture of its response (the interface specification, AHB-Lite responses).
      - ``+test=core_reset`` (minimum-length core resets starting at 18 successive core edges around reads of ``CORRECTED[2]`` and ``DROPS[1]``, with ERROR required wherever the core half of the access surely meets edges n+2 to k+4, and an OKAY accepted only with the count from before the reset or one made since its clear), ``+test=both_resets`` (core resets starting in each fabric cycle of an access, under the same rule)
    * - R11
      - With E2 at the centre line, the E1 to E2 bus (304 nets) runs through the crossbar band beside the south pair's returning E2 to E3 bus. The band then carries 2,594 vertical nets against 2,868 usable tracks in 80 um (90%).
@@ -135,7 +135,7 @@ Bench runs are named by their plusarg, checks by their ``make`` target, and runs
      - Corrected in the budget. The SRAM read into E5 still fits at about 500 ps.
      - setup at SS in sign-off of the partition (run part-10), stage E4-E5 of ``make flat-timing`` for every stream and bank pair (run top-7). Both rest on the typical-only SRAM views, so they are estimates
    * - m14
-     - The no-discard guarantee for two sets was stated whatever the other lanes do, but it needs bags of at least 4 lookups on every lane. With 3-lookup bags on lanes 0 to 2, 4-lookup bags on lane 3 and a full set on each lane at edge 0, lane 3's set filled at edge 12 is captured at edge 17 and lane 3's bag starting at 17 is discarded.
+     - The no-discard guarantee for two sets was stated whatever the other lanes do, but it needs bags of at least 4 lookups on every lane. With two sets, 3-lookup bags on lanes 0 to 2, 4-lookup bags on lane 3 and a full set on each lane at edge 0, lane 3's set filled at edge 12 is captured at edge 17 and lane 3's bag starting at 17 is discarded.
      - minor
      - The specification states the condition. The requirements only allow bags of 4 to 4,096 lookups, so no design change.
      - ``+test=workload`` and ``+test=conflicts`` (bags of 4 or more on every lane, ``DISCARDED`` unchanged), ``+test=bags`` (back-to-back bags of 1 to 3 lookups on every lane, ``DISCARDED`` checked against the testbench's model), in ``make ci-model`` the reference model's tests of short bags that cause a discard on another lane, and the pool arbiter search (two sets with bags of 3 or more fails)

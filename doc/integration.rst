@@ -106,7 +106,7 @@ The table gives what the slice's neighbours see when one reset is asserted while
      - ``core_rst_n`` alone
      - ``fab_rst_n`` alone
    * - AHB-Lite master
-     - The port keeps answering. An access ends with ERROR after its wait states if a spine or partition flop is held in reset (edges n+2 to k+4) at any edge from its issue in the core half to the capture of its response. A read then returns 0, and a write may or may not have taken effect. Other accesses answer as usual.
+     - The port keeps answering. An access ends with ERROR after its wait states if a spine or partition flop is held in reset (edges n+2 to k+4) at any edge from its issue in the core half to the capture of its response (both edges as in the interface specification, AHB-Lite responses). A read then returns 0, and a write may or may not have taken effect. Other accesses answer as usual.
      - The master is in reset with the slave. From edge n the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and a transfer in flight gets no response. The first address phase after the reset (ending at edge k+1) is served.
    * - AHB crossing in flight
      - The core half runs on the fabric reset, so it finishes its handshake. Its in-reset bit turns the response into ERROR.

@@ -8,7 +8,7 @@ This page gives what is seen at the ports of both levels (``egs_top`` and ``egs_
 Top-level ports
 ---------------
 
-All ``core_clk`` ports are synchronous to ``core_clk``, and all ``ahb_`` ports to ``fab_clk``. The two clocks are asynchronous to each other.
+All ``core_clk`` ports are synchronous to ``core_clk``, and all ``ahb_`` ports to ``fab_clk``. The two clocks are asynchronous to each other. Either clock may run at its rated frequency or slower, at any ratio and phase to the other.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ Stream s presents an index by setting ``idx_valid[s]``. There is no backpressure
 
 Each lookup is taken at the edge at which it is sampled (E0). Its row reaches the stream's pooling lane at the lane input register, which is loaded at edge E0+8, for every stream and every bank. The lane multiplies the 32 elements by ``mult`` (signed element times unsigned multiplicity) and adds the products into a set of 32 sums of 24 bits. The first lookup of a bag writes its products into the set instead of adding them. Sums wrap modulo 2\ :sup:`24`.
 
-When the bag's end-of-bag lookup has been added (edge E0+10 for that lookup), the set is full and waits for the output stream. The output register is loaded at edge E0+12 at the earliest, and a consumer that samples on ``core_clk`` sees ``out_valid`` at edge E0+13. The tail from the lane input register to the consumer's sample of ``out_valid`` is therefore 5 cycles when no other lane waits for the output. While every lane's bags have at least 4 lookups, other lanes add at most 3 cycles. Shorter bags can add more: with bags of one lookup on every lane the reference model's tests show a wait of 6 cycles. ``out_valid`` is high for exactly one cycle for each reported bag, with ``out_lane``, ``out_bag``, ``out_error`` and ``out_data`` valid in that cycle. The other output fields are undefined while ``out_valid`` is low.
+When the bag's end-of-bag lookup has been added (edge E0+10 for that lookup), the set is full and waits for the output stream. The output register is loaded at edge E0+12 at the earliest, and a consumer that samples on ``core_clk`` sees ``out_valid`` at edge E0+13. The tail from the lane input register to the consumer's sample of ``out_valid`` is therefore 5 cycles when no other lane waits for the output. While every lane's bags have at least 4 lookups, other lanes add at most 3 cycles. Shorter bags can add more. With a one-lookup bag on every lane in every cycle, a bag waits up to 10 cycles beyond the tail. ``out_valid`` is high for exactly one cycle for each reported bag, with ``out_lane``, ``out_bag``, ``out_error`` and ``out_data`` valid in that cycle. The other output fields are undefined while ``out_valid`` is low.
 
 ``out_error`` is set for a bag if any of these held:
 
@@ -240,7 +240,7 @@ Table writes
 
 A write is offered with ``wr_valid`` and taken at an edge at which ``wr_valid`` and ``wr_ready`` are both sampled high (the handshake). The slice holds one write at a time. ``wr_ready`` is low from the cycle after a handshake until the write has left its holding register, and low while the spine is held in reset (see Core reset). ``wr_data`` is stored as given, with the ECC check bytes added by the bank.
 
-The held write takes a bank slot at the first edge E1 at which no winning lookup addresses its bank. Lookups always win over the write, so a write to a bank that is looked up in every cycle waits as long as that lasts. The bank sees lookups and writes in the order in which they pass E1:
+The held write takes a bank slot at the first edge E1 at which no winning lookup addresses its bank. A write can pass E1 at the edge after its handshake, so ``wr_ready`` is low for one cycle when no lookup holds its bank. Lookups always win over the write, so a write to a bank that is looked up in every cycle waits as long as that lasts. The bank sees lookups and writes in the order in which they pass E1:
 
 - a lookup sampled at the same edge as the write's handshake, or earlier, returns the old row;
 - a lookup sampled once ``wr_ready`` is high again after the handshake returns the new row;
@@ -282,7 +282,7 @@ The bank's ``ECCINJ`` register flips chosen bits of each later write as it is st
 Registers
 ---------
 
-The AHB-Lite port serves 32-bit transfers at word-aligned addresses. A register read returns its value as of some edge between the request's arrival in the core domain and its response; a counter that counts in that time may read either value.
+The AHB-Lite port serves 32-bit transfers at word-aligned addresses. A register read returns its value as of some edge from the access's issue to the capture of its response (AHB-Lite responses); a counter that counts in that time may read either value. A counter includes its event from edge E0+11 of the lookup that causes it (the bag's first lookup for ``DISCARDED``).
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ Counters are 32 bits wide and saturate at 0xFFFF_FFFF. A write to a read-only re
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase. The core half issues a mapped access at the third or fourth ``core_clk`` edge after the ``fab_clk`` edge that ends the first cycle of its data phase, or later while the previous transfer's acknowledge returns, and captures its response five ``core_clk`` edges after issue. The access answers ERROR if a spine or partition flop is held in reset (edges n+2 to k+4, see Core reset) at any edge from issue to capture. A mapped access ends within 8 ``fab_clk`` cycles plus 13 ``core_clk`` cycles after its address phase, and one ``fab_clk`` cycle later when it answers ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +345,15 @@ A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONS
    * - word, aligned, mapped address, core domain out of reset
      - OKAY, after wait states; a read returns the register
    * - ``ahb_hsize`` other than 2
-     - ERROR, with no register access
+     - ERROR with no wait state, and no register access
    * - ``ahb_haddr[1:0]`` not zero
-     - ERROR, with no register access
+     - ERROR with no wait state, and no register access
    * - unmapped address
-     - ERROR, with no register access
-   * - core domain in reset at any edge from the request's arrival in the core domain to the capture of its response
+     - ERROR with no wait state, and no register access
+   * - spine or partition flop held in reset at any edge from issue to capture
      - ERROR; a write may or may not have taken effect, a read returns 0
 
-ERROR takes the standard two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is 0 with every ERROR and with every write.
+ERROR takes the standard two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is 0 in both cycles of every ERROR and with every write.
 
 Resets
 ------
@@ -397,7 +397,7 @@ The core reset alone clears the index, lookup, write and pooling pipelines, the 
 - ``out_valid`` is low from the cycle after edge n+2 until a bag pooled after the reset is sent;
 - every lookup and bag in flight is lost. The one exception is a bag that is in the output register at edge n+1, which is still sent at edge n+2.
 
-The core half of the AHB crossing is not reset by the core reset, so an AHB access always finishes. It answers ERROR when the core domain was in reset at any edge from n+2 to k+4 during the access. The minimum of 4 cycles keeps the spine's pool arbiter in reset up to edge n+5, where the partitions' reset clears the lanes' full accumulator sets. With a shorter pulse the arbiter could grant a set filled before the reset, and its bag would leave after the reset. A shorter pulse is not allowed.
+The core half of the AHB crossing is not reset by the core reset, so an AHB access always finishes. It answers ERROR if a spine or partition flop is held in reset at any edge from its issue to its capture, as given under AHB-Lite responses. The minimum of 4 cycles keeps the spine's pool arbiter in reset up to edge n+5, where the partitions' reset clears the lanes' full accumulator sets. With a shorter pulse the arbiter could grant a set filled before the reset, and its bag would leave after the reset. A shorter pulse is not allowed.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -437,7 +437,7 @@ Where requests meet
    * - AHB write to ``ECCINJ[b]`` and a table write to bank b
      - new setting once the AHB write has answered OKAY, old before its address phase, free in between
    * - AHB read of a counter and the event that it counts
-     - the order is free; the value is that of some edge during the access
+     - the order is free; the value is that of some edge from issue to capture
    * - two counted events on one counter at one edge
      - not possible: each counter counts at most one event a cycle
    * - AHB access and core reset

@@ -231,7 +231,7 @@ With two sets and bags of at least 4 lookups on every lane, a set that becomes f
 
 So at most three edges go to other lanes, and ours is taken by F+4. The bound has no slack. Four lanes closing 4-lookup bags on the same edge use all four slots in each round.
 
-The guarantee needs all four lanes to keep to bags of at least 4 lookups. Shorter bags are pooled, but a lane that closes them back to back fills a set every few cycles, and its sets can crowd out a legal bag on another lane. For example, with 3-lookup bags on lanes 0 to 2, 4-lookup bags on lane 3 and a full set on each lane at edge 0, lane 3's set filled at edge 12 is captured only at edge 17, and the bag that lane 3 starts at edge 17 is discarded. A new bag that finds no free set is discarded whole and counted in the lane's ``DISCARDED`` register.
+The guarantee needs all four lanes to keep to bags of at least 4 lookups. Shorter bags are pooled, but a lane that closes them back to back fills a set every few cycles, and its sets can crowd out a legal bag on another lane. For example, with two sets, 3-lookup bags on lanes 0 to 2, 4-lookup bags on lane 3 and a full set on each lane at edge 0, lane 3's set filled at edge 12 is captured only at edge 17, and the bag that lane 3 starts at edge 17 is discarded. A new bag that finds no free set is discarded whole and counted in the lane's ``DISCARDED`` register.
 
 With one set per lane, a set filled at F is free again at F+5, so a lane needs up to four idle cycles between bags, not one. The argument above holds for any number of sets from two up, and the design has three.
 
@@ -242,16 +242,16 @@ Write stream
 
 A write waits in a holding register at the south end until E1 finds a cycle in which no winning lookup addresses its bank. It then takes that bank slot and follows the lookup path to E4. Each spine stage holds one write-data register that serves all four banks, and E2 broadcasts it to the ``req_wdata`` of all four partitions. The bank sees lookups and writes in the order in which they pass E1. The outcome of a lookup that meets a write is given in the interface specification, Table writes.
 
-``wr_ready`` is the holding register's empty flag ANDed with the registered reset that the holding register sees. It is therefore low at each edge at which that register is held in reset, so the port cannot take a write that would be lost.
+``wr_ready`` is the holding register's empty flag ANDed with the registered reset that the holding register sees. It is therefore low at each edge at which that register is held in reset, so no write is taken at such an edge.
 
 Control port and resets
 -----------------------
 
 The AHB-Lite slave runs on ``fab_clk`` at the south end of the spine and takes one transfer at a time. Only aligned word transfers to mapped addresses are served. The address, write flag and write data are held in ``fab_clk`` registers that have no reset and load only on an accepted transfer. A four-phase request and acknowledge pair crosses through two-flop synchronizers (wrapper ``egs_sync``), and the read data waits in ``core_clk`` registers until the acknowledge has returned.
 
-The core half of the crossing (request synchronizer, acknowledge, read hold register and in-reset bit) is reset by the fabric reset brought into ``core_clk`` through a synchronizer, and not by the core reset. It therefore finishes each handshake it has started. It sets the in-reset bit if any part of the core domain (the spine or any partition) is in reset in any cycle from the request's arrival to the capture of its response, and the fabric side turns that bit into an ERROR response.
+The core half of the crossing (request synchronizer, acknowledge, read hold register and in-reset bit) is reset by the fabric reset brought into ``core_clk`` through a synchronizer, and not by the core reset. It therefore finishes each handshake it has started. It sets the in-reset bit if a spine or partition flop is held in reset at any edge from the access's issue to the capture of its response, and the fabric side turns that bit into an ERROR response. The interface specification, AHB-Lite responses, gives both edges.
 
-The spine reaches each partition's registers over ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata`` and ``csr_rdata`` at a fixed latency. A whole register access takes at most 8 ``core_clk`` cycles from the core half's request to the capture of its data.
+The spine reaches each partition's registers over ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata`` and ``csr_rdata`` at a fixed latency. The core half captures a register's data five ``core_clk`` edges after it issues the access.
 
 Each reset port is synchronous to its own clock, as the chip's reset controller drives it. ``core_rst_n`` is registered on entry and fanned out through a pipelined tree, and each partition gets its own registered copy. ``fab_rst_n`` is the AHB reset that the bus master shares, and the AHB block uses it directly as its synchronous reset, so slave and master leave reset at the same edge. Only the copy that goes into ``core_clk`` has an entry register and a synchronizer. All flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The edges at which each reset acts and ends, and the minimum lengths, are given in the interface specification, Resets.
 

@@ -4,7 +4,7 @@ Raichur-EGS is one embedding gather-and-pool slice of an inference accelerator, 
 
 ![egs_top routed: four partitions around the spine, run clean-8](runs/egs_top_route.png)
 
-Run clean-8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c090f8d with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), with flat timing in both modes giving positive setup and hold slack at SS and FF for all 16 stream and bank pairs, for the segments of each pair that cross the partition edge, for the far pair and for the whole slice ([runs/clean_8.rst](runs/clean_8.rst)). Every own check with its fault test passed, the final floorplan check of both levels and `ir-split` too, except the fault test of the new grid-strap count, whose make call broke on a comma in its expected lines; with that fixed (commit c5155af, no stage input changed) it passed on the same build. The design is signed off on that build, and `signoff/pending` is empty.
+Run clean-8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c090f8d with an empty `build/`, gave SIGNOFF PASS on `egs_part` (28 checks) and on `egs_top` (29 checks), with flat timing in both modes giving positive setup and hold slack at SS and FF for all 16 stream and bank pairs, for the segments of each pair that cross the partition edge, for the far pair and for the whole slice ([runs/clean_8.rst](runs/clean_8.rst)). Every own check with its fault test passed, the final floorplan check of both levels and `ir-split` too, except the fault test of the new grid-strap count, whose make call broke on a comma in its expected lines; with that fixed (commit c5155af, no stage input changed) it passed on the same build. Release 1.2 is signed off on that build. The head's last full build, run clean-11, is not (Since release 1.2), and its misses stand in `signoff/pending` with their figures.
 
 Against run clean-6 (release 1.1), every top port now meets its buffer next to the port, sized for a load that the top's SDC derives from where the port's partner sits; the top grid keeps no core strap below M8 in the channels and margins, and the top's floorplan check counts the straps of each rail by layer and region; the partition budgets moved where the routed top showed that a split no longer held; the partition's M5 straps stand 2.7 um apart, after run clean-7 read 1.02% of VDD drop against the partition's 1.0% ([runs/clean_7.rst](runs/clean_7.rst)); the ECO stages print figures of a fresh timer and guard each swap against the current figures; and `make handoff` delivers SDCs that load without the sign-off command.
 
@@ -48,7 +48,7 @@ Every figure below comes from run clean-8 on commit c090f8d ([runs/clean_8.rst](
 | power at TT, sustained workload | none set | 328.9 mW, of which 313.2 mW in the partitions (78.3 mW each) | sign-off `power` (estimate) |
 | sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-8 |
 
-The run table is [runs/runs.rst](runs/runs.rst), and the open item with its figure is in `signoff/pending`.
+The run table is [runs/runs.rst](runs/runs.rst). The misses of run clean-11 stand in `signoff/pending`, each with its figure.
 
 ## What is closed and what is open
 
