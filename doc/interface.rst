@@ -334,7 +334,7 @@ Counters are 32 bits wide and saturate at 0xFFFF_FFFF. A write to a read-only re
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase. The core half issues a mapped access at the third or fourth ``core_clk`` edge after the ``fab_clk`` edge that ends the first cycle of its data phase, or later while the previous transfer's acknowledge returns, and captures its response five ``core_clk`` edges after issue. The access answers ERROR if a spine or partition flop is held in reset (edges n+2 to k+4, see Core reset) at any edge from issue to capture. A mapped access ends within 8 ``fab_clk`` cycles plus 13 ``core_clk`` cycles after its address phase, and one ``fab_clk`` cycle later when it answers ERROR.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase. The core half issues a mapped access at the third or fourth ``core_clk`` edge after the ``fab_clk`` edge that ends the first cycle of its data phase, or later while the previous transfer's acknowledge returns, and captures its response five ``core_clk`` edges after issue. A mapped access ends within 8 ``fab_clk`` cycles plus 13 ``core_clk`` cycles after its address phase, and one ``fab_clk`` cycle later when it answers ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONS
 
    * - transfer
      - response
-   * - word, aligned, mapped address, core domain out of reset
+   * - word, aligned, mapped address, no spine or partition flop held in reset from issue to capture
      - OKAY, after wait states; a read returns the register
    * - ``ahb_hsize`` other than 2
      - ERROR with no wait state, and no register access
@@ -350,7 +350,7 @@ A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONS
      - ERROR with no wait state, and no register access
    * - unmapped address
      - ERROR with no wait state, and no register access
-   * - spine or partition flop held in reset at any edge from issue to capture
+   * - word, aligned, mapped address, with a spine or partition flop held in reset (edges n+2 to k+4, see Core reset) at any edge from issue to capture
      - ERROR; a write may or may not have taken effect, a read returns 0
 
 ERROR takes the standard two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is 0 in both cycles of every ERROR and with every write.
