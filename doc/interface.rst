@@ -334,7 +334,7 @@ Counters are 32 bits wide and saturate at 0xFFFF_FFFF. A write to a read-only re
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase. The core half issues a mapped access at the third or fourth ``core_clk`` edge after the ``fab_clk`` edge that ends the first cycle of its data phase, or later while the previous transfer's acknowledge returns, and captures its response five ``core_clk`` edges after issue. A mapped access ends within 8 ``fab_clk`` cycles plus 13 ``core_clk`` cycles after its address phase, and one ``fab_clk`` cycle later when it answers ERROR.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ, and ``ahb_hready`` all sampled high. IDLE and BUSY transfers, and address phases with ``ahb_hsel`` low, answer OKAY with no wait state. The slave takes one transfer at a time and inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back. ``ahb_hwdata`` is sampled in the first cycle of the data phase. The core half issues a mapped access at the third or fourth ``core_clk`` edge after the ``fab_clk`` edge that ends the first cycle of its data phase, but not before the fifth or sixth ``core_clk`` edge after ``fab_clk`` edge k of a fabric reset (the second edge after the core half's first normal edge, see Resets), and later while the previous transfer's acknowledge returns. It captures the response five ``core_clk`` edges after issue. A mapped access ends within 8 ``fab_clk`` cycles plus 13 ``core_clk`` cycles after its address phase, and one ``fab_clk`` cycle later when it answers ERROR.
 
 .. list-table::
    :header-rows: 1
