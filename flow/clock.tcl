@@ -207,9 +207,19 @@ proc delay_early_port_registers {clock limit buffer} {
 # port register more than LIMIT ps after the mean at SS moves to the nearest
 # other leaf net behind the same clock gate that clocks a register within
 # RADIUS um of it within LIMIT ps of the mean, for up to three rounds.
+# A leaf net takes registers only up to the largest number of registers
+# that the tree builder gave any leaf net, and a register moves once: in the
+# tree stage of run clean-13 (commit 427f2fe), without these bounds, 44 of
+# the ingress's index registers, 30 to 36 ps after the mean, moved in the
+# first round, most to one leaf net, and more in the next two; the port
+# registers then stood up to 64.5 ps from the mean (36.2 after the tree
+# alone), and sign-off of that commit read up to 163.0 ps of slew at TT on
+# 60 clock pins, against 60 ps.
 proc hasten_late_port_registers {clock limit radius} {
   set registers [port_registers]
   set reach [expr {$radius * 1000}]
+  set most ""
+  set moved_once {}
   for {set round 0} {$round < 3} {incr round} {
     lassign [::clock_arrival::measure $clock] name pins means
     set mean [expr {1e12 * [dict get $means ss]}]
@@ -223,10 +233,20 @@ proc hasten_late_port_registers {clock limit radius} {
       lassign [$iterm getAvgXY] ok x y
       dict lappend leaves [[$iterm getNet] getName] [list $x $y [expr {1e12 * [dict get $corners ss]}]]
     }
+    if {$most eq ""} {
+      set most 0
+      dict for {leaf sinks} $leaves {
+        set most [expr {max($most, [llength $sinks])}]
+      }
+    }
+    set taken {}
     set moved 0
     dict for {pin corners} $pins {
       set arrival [expr {1e12 * [dict get $corners ss]}]
       if {$arrival <= $mean + $limit || ![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      if {[dict exists $moved_once [get_full_name $pin]]} {
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
@@ -263,22 +283,27 @@ proc hasten_late_port_registers {clock limit radius} {
             break
           }
         }
-        if {$sink ne "" && [clock_gate_of $sink] eq $gate} {
+        set load [expr {[llength [dict get $leaves $other]] + ([dict exists $taken $other] ? [dict get $taken $other] : 0)}]
+        if {$sink ne "" && [clock_gate_of $sink] eq $gate && $load < $most} {
           set target $candidate
           break
         }
       }
       if {$target eq ""} {
-        puts [format "late port register %s: %.1f ps at SS, no leaf within %d um clocks near the mean"           [get_full_name $pin] $arrival $radius]
+        puts [format "late port register %s: %.1f ps at SS, no leaf within %d um clocks near the mean with fewer than %d registers" \
+          [get_full_name $pin] $arrival $radius $most]
         continue
       }
       lassign $target distance other sarrival
       puts [format "late port register %s: %.1f ps at SS against a mean of %.1f ps, moved from %s to %s (%.1f um, its register %.1f ps)"         [get_full_name $pin] $arrival $mean [$net getName] $other [expr {$distance / 1000.0}] $sarrival]
       $iterm disconnect
       $iterm connect [[ord::get_db_block] findNet $other]
+      dict incr taken $other
+      dict set moved_once [get_full_name $pin] 1
       incr moved
     }
-    puts [format "late port registers, round %d: mean %.1f ps at SS, %d registers moved" $round $mean $moved]
+    puts [format "late port registers, round %d: mean %.1f ps at SS, %d registers moved, at most %d registers a leaf net" \
+      $round $mean $moved $most]
     if {!$moved} {
       return
     }

@@ -34,6 +34,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 remove_fillers
 global_route -start_incremental
+size_up_slew_drivers $::env(ECO_SLEW_MARGIN_PCT)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
 
 # Hold cells
