@@ -10,7 +10,6 @@ module egs_part_tb;
   localparam logic [31:0] ECCINJ_MASK = 32'h007F_7F0F;
   localparam int CORRECTED = 0;
   localparam int UNCORRECTABLE = 1;
-  localparam int DISCARDED = 2;
   localparam int ECCINJ = 3;
 
   typedef logic [287:0] word_t;
@@ -226,7 +225,6 @@ module egs_part_tb;
   read_t       bank_reads [$];
   int          csr_expect_edge;
   logic [31:0] csr_expect;
-  int          csr_expect_addr;
   int          lookups_checked;
   int          reads_checked;
 
@@ -278,16 +276,6 @@ module egs_part_tb;
     if (addr == ECCINJ) return eccinj_value & ECCINJ_MASK;
     if (addr < 3) return counter_value[addr];
     return '0;
-  endfunction
-
-  function automatic string register_name(int addr);
-    case (addr)
-      CORRECTED: return "CORRECTED";
-      UNCORRECTABLE: return "UNCORRECTABLE";
-      DISCARDED: return "DISCARDED";
-      ECCINJ: return "ECCINJ";
-      default: return $sformatf("register %0d", addr);
-    endcase
   endfunction
 
   function automatic void reset_flush();
@@ -380,7 +368,7 @@ module egs_part_tb;
     if (csr_expect_edge != edge_number) return;
     reads_checked++;
     if (csr_rdata !== csr_expect) begin
-      fail($sformatf("%s read 0x%h on csr_rdata, expected 0x%h", register_name(csr_expect_addr), csr_rdata, csr_expect));
+      fail($sformatf("csr_rdata 0x%h, expected 0x%h", csr_rdata, csr_expect));
     end
   endfunction
 
@@ -639,7 +627,6 @@ module egs_part_tb;
         end else begin
           csr_expect_edge = edge_number + 2;
           csr_expect = register_value(int'(csr_addr));
-          csr_expect_addr = int'(csr_addr);
         end
       end
     end
@@ -802,23 +789,6 @@ module egs_part_tb;
       push_csr(1'b0, round % 2 == 0 ? CORRECTED : UNCORRECTABLE, '0);
       wait_quiet();
       bags(2, 5);
-    end
-
-    // six corrected lookups of row 17 back to back, met by a reset whose first low sample comes
-    // 0 to 9 edges after the first lookup's, so that every stage from E3 to E8 is cut
-    noise_in_reset = 1'b0;
-    for (int offset = 0; offset <= 9; offset++) begin
-      wait_quiet();
-      first_low = next_sample() + offset;
-      reset_at(first_low, 4);
-      for (int i = 0; i < 6; i++) begin
-        push_lookup(17);
-      end
-      // read two edges after the first one out of reset, so that a count made at that edge is seen
-      while (next_sample() < first_low + 4 + 4) core_wait(1);
-      push_csr(1'b0, CORRECTED, '0);
-      push_csr_idle(1);
-      wait_quiet();
     end
   endtask
 

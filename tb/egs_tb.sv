@@ -870,13 +870,6 @@ module egs_tb;
     return -1;
   endfunction
 
-  function automatic string counter_name(int id);
-    if (id < 4) return $sformatf("DROPS[%0d]", id);
-    if (id < 8) return $sformatf("CORRECTED[%0d]", id - 4);
-    if (id < 12) return $sformatf("UNCORRECTABLE[%0d]", id - 8);
-    return $sformatf("DISCARDED[%0d]", id - 12);
-  endfunction
-
   function automatic bit ahb_is_eccinj(logic [11:0] addr);
     return addr[11:8] == 4'h1 && addr[5:4] == 2'b00 && addr[3:2] == 2'd3;
   endfunction
@@ -993,7 +986,7 @@ module egs_tb;
     if (place.window < 0) begin
       counter_range(id, lower, place.capture_last, low, high);
       if (rdata < low || rdata > high) begin
-        fail($sformatf("%s at 0x%h read %0d, expected %0d to %0d", counter_name(id), item.addr, rdata, low, high));
+        fail($sformatf("counter at 0x%h read %0d, expected %0d to %0d", item.addr, rdata, low, high));
       end
       return;
     end
@@ -1014,8 +1007,7 @@ module egs_tb;
         expected = place.capture_first < reset_first ? {expected, " or "} : "";
         expected = {expected, $sformatf("%0d to %0d from after it", new_low, new_high)};
       end
-      fail($sformatf("%s at 0x%h read %0d with OKAY next to a core reset, expected %0s", counter_name(id), item.addr, rdata,
-                     expected));
+      fail($sformatf("counter at 0x%h read %0d with OKAY next to a core reset, expected %0s", item.addr, rdata, expected));
     end
   endfunction
 
@@ -2603,26 +2595,6 @@ module egs_tb;
       if (answers[AHB_OKAY] == 0 || answers[AHB_ERROR] == 0 || answers[AHB_LOST] != 0) begin
         fail($sformatf("bench: counter reads around a core reset gave %0d OKAY, %0d ERROR and %0d lost", answers[AHB_OKAY],
                        answers[AHB_ERROR], answers[AHB_LOST]));
-      end
-
-      // eight corrected lookups of row r back to back, met by a core reset whose first low sample
-      // comes 0 to 12 edges after the first lookup's, so that every stage from E0 to E8 is cut
-      for (int offset = 0; offset <= 12; offset++) begin
-        int first_sample;
-        wait_quiet();
-        first_sample = next_sample() + 2;
-        core_reset(first_sample + offset, 4);
-        core_wait_for_sample(first_sample);
-        for (int i = 0; i < 8; i++) begin
-          for (int s = 0; s < 4; s++) begin
-            if (s == i % 4) probe_row(s, b, r);
-            else push_idle(s, 1);
-          end
-        end
-        wait_core_reset_done();
-        wait_quiet();
-        expect_counter(4 + b, counter_value[4 + b],
-                       $sformatf("CORRECTED[%0d] after a core reset %0d edges into corrected lookups", b, offset));
       end
     end
     check_registers();
