@@ -85,5 +85,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the placed database, after synthesis"
 
+# Directed bench: core resets that cut a stream of corrected lookups, then a
+# CORRECTED read, which the design's bench does not make
+[[extra_bench]]
+top = "egs_reset_tb"
+files = ["tb/egs_reset_tb.sv"]
+plusargs = ["+seed=31"]
+
 [power]
 mode = "func"
