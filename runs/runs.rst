@@ -561,6 +561,56 @@ Each row is one run of the flow that decided something. Setup and hold are at th
      - 0 (router)
      - 17,005 after global route
      - not read
+   * - clean-13, fresh checkout of 427f2fe, partition
+     - ``egs_part``
+     - SIGNOFF FAIL (electrical: ``place5376/A`` 348.6 ps at SS; record: cell area 4,227.8 against release 1.2's 4,368.8 um2)
+     - +5.2
+     - 0.0
+     - +6.1 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - not read
+     - not read
+   * - clean-13, top (scratch folder)
+     - ``egs_top``
+     - tree stage (port registers up to 64.5 ps from the mean; 57 clock pins over 100 ps at SS)
+     - +8.7
+     - not read
+     - +7.8 (FF)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - part-18, clean-13's partition from its resizing round, drivers of slew misses sized first
+     - ``egs_part``
+     - SIGNOFF PASS (28), record renewed
+     - +6.4
+     - 0.0
+     - +6.1 (FF)
+     - 0 in global route
+     - 0 (router), sampled deck passed
+     - not read
+     - not read
+   * - top-10, the head's tree stage on clean-13's top placement (scratch folder)
+     - ``egs_top``
+     - tree stage (port registers up to 37.5 ps from the mean; worst clock pin 79.1 ps at SS)
+     - +8.7
+     - not read
+     - +8.3 (FF)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - top-11, the head's top on part-18's views
+     - ``egs_top``
+     - global route (port registers up to 28.9 ps from the mean; worst clock pin 79.7 ps at SS, placement estimate)
+     - +6.9
+     - not read
+     - +12.2 (FF)
+     - 0
+     - not run
+     - not read
+     - not read
 
 Cells exclude taps. The top's cells are the spine's alone, with the four partitions as macros timed by their views: the placed partition's up to top-2, the routed partition's from top-3.
 
@@ -606,3 +656,4 @@ Records:
 - the top with the head's views and resizing round on run clean-10's partition (``top_9.rst``)
 - the second clean make signoff meant for release 1.3, whose top failed the clock report (``clean_11.rst``)
 - the partition with its input setup timed at the views' slew limit, up to the ECO (``part_17.rst``)
+- the sign-off misses of commit 427f2fe, their causes and fixes, and the partition's resizing round again (``clean_13.rst``)

@@ -2,18 +2,18 @@ name,figure,value
 egs_part,bench_latency_max_cycles,8
 egs_part,bench_latency_min_cycles,8
 egs_part,bench_lookups_per_cycle,4
-egs_part,cell_area_um2,4368.75
-egs_part,core_area_um2,29573.6
-egs_part,die_area_um2,29907.7
+egs_part,cell_area_um2,4227.94
+egs_part,core_area_um2,29650.8
+egs_part,die_area_um2,29985.3
 egs_part,excepted_endpoints,0
 egs_part,exceptions,2
-egs_part,hold_slack_ns,0.012826
+egs_part,hold_slack_ns,0.006109
 egs_part,period_ns,0.941
-egs_part,power_mw,78.3074
-egs_part,setup_slack_ns,0.005566
+egs_part,power_mw,77.4835
+egs_part,setup_slack_ns,0.006434
 egs_part,synth_cells,21903
 egs_part,timed_endpoints,21344
-egs_part,wire_length_um,365830
+egs_part,wire_length_um,365567
 egs_top,bench_latency_max_cycles,8
 egs_top,bench_latency_min_cycles,8
 egs_top,bench_lookups_per_cycle,4

@@ -16,7 +16,7 @@ The RTL is frozen at commit 0a97ba0. From there on an RTL change needs a reason 
 
 The flow at the head of `main` adds spare cells to both levels (224 in the partition, 210 in the spine, the plan's Spare cells), recovers the partition's area for them (the shown set's budget moved, no dummy loads in the partition's tree, one more row pair inside the frozen outline), times and repairs the top against the partition's budgets as well as its real arrivals, and fails `make signoff` where either side of a budget is short (`make budget-check`).
 
-Two clean builds meant for release 1.3 have not made it. Run clean-10 (commit a6deca3) passed the partition's sign-off and release runs but failed the top's sign-off on one slew miss and four own checks ([runs/clean_10.rst](runs/clean_10.rst)); the commits after it fixed each cause, and run top-9, a top built on clean-10's partition with those fixes, cleared them all but one partition side of the budget check, `req_write` of `u_part3` 4.3 ps short at 104.5 ps of slew ([runs/top_9.rst](runs/top_9.rst)). Run clean-11 (commit 8112fbe) again passed the partition's sign-off and release runs (57.33% with the spares, setup +5.3 ps, hold +12.2 ps) and gave SIGNOFF FAIL on `egs_top` on one check, `clocks`: one port register, `u_pool_output.out_valid`, is clocked 54.7 ps after the mean at SS against the 47.05 ps bound, behind a leaf buffer 76 um from its branch driver; the clock report failed on it too, and the budget check on the same `req_write` side as top-9 (-15.0 ps at 110.0 ps of slew), while flat timing passed ([runs/clean_11.rst](runs/clean_11.rst)). The head now closes the partition's setup side of every input at the views' 150 ps slew limit in its repair stages (sign-off keeps the `BUFx2` driver), and the top's tree stage moves a port register clocked over 30 ps late to a nearby leaf that clocks near the mean. Neither has run in a full build yet. Release 1.2 stays the signed-off release, and the figures below are still release 1.2's.
+Two clean builds meant for release 1.3 have not made it. Run clean-10 (commit a6deca3) passed the partition's sign-off and release runs but failed the top's sign-off on one slew miss and four own checks ([runs/clean_10.rst](runs/clean_10.rst)); the commits after it fixed each cause, and run top-9, a top built on clean-10's partition with those fixes, cleared them all but one partition side of the budget check, `req_write` of `u_part3` 4.3 ps short at 104.5 ps of slew ([runs/top_9.rst](runs/top_9.rst)). Run clean-11 (commit 8112fbe) again passed the partition's sign-off and release runs (57.33% with the spares, setup +5.3 ps, hold +12.2 ps) and gave SIGNOFF FAIL on `egs_top` on one check, `clocks`: one port register, `u_pool_output.out_valid`, is clocked 54.7 ps after the mean at SS against the 47.05 ps bound, behind a leaf buffer 76 um from its branch driver; the clock report failed on it too, and the budget check on the same `req_write` side as top-9 (-15.0 ps at 110.0 ps of slew), while flat timing passed ([runs/clean_11.rst](runs/clean_11.rst)). The head now closes the partition's setup side of every input at the views' 150 ps slew limit in its repair stages (sign-off keeps the `BUFx2` driver), and the top's tree stage moves a port register clocked over 30 ps late to a nearby leaf that clocks near the mean. A full build of those two changes (commit 427f2fe) failed sign-off on a slew miss at one partition port buffer (348.6 ps against 320 ps), on 60 of the top's register clock pins (163.0 ps at TT against 60 ps, registers that the tree stage had moved onto one leaf net) and on both levels' records ([runs/clean_13.rst](runs/clean_13.rst)). The head sizes the drivers of slew misses on their extracted wires in the resizing round and bounds the tree stage's moves: run part-18, the partition's resizing round and sign-off on that build, gave SIGNOFF PASS on `egs_part` (28 checks; setup +6.4 ps, hold +6.1 ps) and renewed its record in `runs/signoff.csv`; a top on part-18's views (run top-11) reached global route with no overflow, setup +6.9 ps, hold +12.2 ps, its port registers within 28.9 ps of the mean and no register clock pin over 100 ps at SS; it has not been routed or signed off. Release 1.2 stays the signed-off release, and the figures below are still release 1.2's.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Every figure below comes from run clean-8 on commit c090f8d ([runs/clean_8.rst](
 | power at TT, sustained workload | none set | 328.9 mW, of which 313.2 mW in the partitions (78.3 mW each) | sign-off `power` (estimate) |
 | sign-off | SIGNOFF PASS on each level | `egs_part` SIGNOFF PASS, `egs_top` SIGNOFF PASS | sign-off of run clean-8 |
 
-The run table is [runs/runs.rst](runs/runs.rst). The misses of run clean-11 stand in `signoff/pending`, each with its figure.
+The run table is [runs/runs.rst](runs/runs.rst). The misses of runs clean-11 and clean-13 that the head has not been built to clear stand in `signoff/pending`, each with its figure.
 
 ## What is closed and what is open
 
@@ -57,6 +57,7 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 Open (none of them a sign-off miss):
 
 - Mutant survivors: two long-counter mutants are caught by the counter's own test (`make counter-test`) but not by the design's benches; the order queue's reset value shows only on pool outputs that the specification leaves undefined; the access capture enable shows only under a fabric reset shorter than specified ([runs/mutants.rst](runs/mutants.rst)).
+- The design's bench run `core_reset` fails on the RTL with other seeds than its own, found by a probe over 64 seed and phase pairs: `+seed=606 +fab_phase_ps=1913` (lane 3 bag 0x79ec element 0 sum 0x000443, expected 0x0004ac, core edge 6319) and `+seed=1506 +fab_phase_ps=0` (lane 1 bag 0x2749 element 0 sum 0x0001fa, expected 0xfffdae, core edge 2361), both after core resets in the run; whether the bench's model or the RTL is wrong has not been found. The bench is locked by the specification, and its twelve runs pass.
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
@@ -112,7 +113,7 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 |---|---|
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the review table and integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | the top-level testbench, a partition-level testbench, and SRAM and clock-gate models for the project's own simulations |
+| `tb/` | the top-level testbench, a partition-level testbench, a directed bench of core resets that cut corrected lookups (`egs_reset_tb.sv`, an extra bench of both sign-off configurations), and SRAM and clock-gate models for the project's own simulations |
 | `model/` | the Python reference model, its tests and the pool arbiter search |
 | `flow/` | synthesis and OpenROAD scripts by stage, settings, and the SDCs by level and mode |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
