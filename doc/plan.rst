@@ -260,7 +260,7 @@ Clocks
 
 ``core_clk`` enters on the south edge within the spine and runs north as a buffered trunk to the root of the tree. The tree builder roots its tree at the middle of the sinks, and because the partitions' clock and reset pins sit at their centre ends, that middle lies near the spine centre. From the root the tree feeds the south-end port registers, the centre registers, the output registers and the four partition clock pins. It balances the spine registers against the partitions' internal latency, which it reads from their timing views. In run clean-8 the port is at x = 177.296 um, the trunk has two buffers at y = 41 and 112 um, and the root buffer sits at y = 171.5 um, 42 um south of the centre line.
 
-Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew. The tree builder can still hang a leaf far from its branch driver: in run clean-11 the leaf of ``u_pool_output.out_valid`` stood 76 um from its driver, which reached it at 101 ps of slew, and that one port register was clocked 54.7 ps after the mean at SS in the final database (37.8 ps after the tree, 49.1 after global route). The top's tree stage therefore moves each port register more than 30 ps after the mean at SS to the nearest other leaf net behind the same clock gate that clocks a register within 30 um of it within 30 ps of the mean (``hasten_late_port_registers``), for up to three rounds; a delay buffer could only make such a register later. A register moves once, and a leaf net takes registers only while it clocks fewer than the largest number of registers that the tree builder gave any leaf net (12 on run clean-13's placement). Without those two bounds, run clean-13 (commit 427f2fe) moved 44 of the ingress's index registers, clocked 30 to 36 ps after the mean, in the first round, most of them to one leaf net, and more in the next two; its port registers then stood up to 64.5 ps from the mean after the tree stage, where the tree alone had left 36.2 ps, 57 register clock pins read over 100 ps of slew at SS (placement estimate; worst 128.7 ps, at the moved ``u_ingress.e0_index[72]``), and a full build and sign-off of that commit on two other machines read 163.0 ps at TT on the same pin, with 60 clock pins over the 60 ps limit. With the bounds, the same tree stage (run top-10, on clean-13's placement) left the port registers up to 37.5 ps from the mean and no register clock pin above 100 ps at SS (placement estimate; worst 79.1 ps, at a clock gate); on part-18's partition (run top-11) the stage moved one register, and after global route the port registers stood up to 28.9 ps from the mean with no register clock pin over 100 ps at SS; no top with the bounds has been routed or signed off. On run clean-11's placement the stage without the bounds had moved ``out_valid`` 5.9 um to the next leaf, and after global route the latest port register stood 29.6 ps after the mean, where clean-11 read 49.1 ps.
+Port budgets count from the mean clock arrival at the registers, and sign-off holds the registers on port paths within 5% of the period (47.05 ps) of that mean. The port registers at both ends of the spine are therefore on the balanced tree and get no useful skew. The tree builder can hang a leaf far from its branch driver, which clocks that leaf's registers late, and a delay buffer could only make such a register later. The top's tree stage therefore moves each port register more than 30 ps after the mean at SS to the nearest other leaf net behind the same clock gate that clocks a register within 30 um of it within 30 ps of the mean (``hasten_late_port_registers``), for up to three rounds; it aims at 30 ps and not at 47 ps because the routed wires add to the tree's figure. A register moves once, and a leaf net takes registers only while it clocks fewer than the largest number of registers that the tree builder gave any leaf net, so that the moves cannot load a leaf beyond the builder's own sizing and slew.
 
 Inside the partition the SRAM clock pins hang on the register tree and not on a separate macro tree. While the tree is built, a flop stands in for each SRAM clock pin, and afterwards the SRAM gets its own buffer on the branch that fed the stand-in. The south tier's clock pins lie far from the flops, so an SRAM whose clock still arrives after the registers' mean at SS moves one branch up, up to three times. The tree builder balances the gated branches only coarsely, so each clock gate whose registers run more than 10 ps ahead of the ungated ones gets one more buffer, and each port register more than 30 ps ahead of the mean gets one too. In run part-9 routing moved one register 7 ps further than the tree stage read it, which is why that step aims at 30 ps and not at the 47 ps of sign-off. The stage stops with an error if the mean insertion at SS is over 320 ps.
 

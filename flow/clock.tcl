@@ -199,22 +199,16 @@ proc delay_early_port_registers {clock limit buffer} {
 }
 
 # Late port registers
-# The tree builder can hang a leaf buffer far from its branch driver: in run
-# clean-11 the top's leaf clkbuf_leaf_29 stood 76 um from its driver, which
-# reached it at 101 ps of slew, and its one port register, out_valid, was
-# clocked 54.7 ps after the mean at SS in sign-off (38 ps after the tree, 49
-# after global route). A delay buffer cannot make a register earlier, so a
-# port register more than LIMIT ps after the mean at SS moves to the nearest
-# other leaf net behind the same clock gate that clocks a register within
-# RADIUS um of it within LIMIT ps of the mean, for up to three rounds.
-# A leaf net takes registers only up to the largest number of registers
-# that the tree builder gave any leaf net, and a register moves once: in the
-# tree stage of run clean-13 (commit 427f2fe), without these bounds, 44 of
-# the ingress's index registers, 30 to 36 ps after the mean, moved in the
-# first round, most to one leaf net, and more in the next two; the port
-# registers then stood up to 64.5 ps from the mean (36.2 after the tree
-# alone), and sign-off of that commit read up to 163.0 ps of slew at TT on
-# 60 clock pins, against 60 ps.
+# Port budgets count from the mean clock arrival, and sign-off holds each
+# port register within 5% of the period of it. The tree builder can hang a
+# leaf buffer far from its branch driver, which clocks that leaf's registers
+# late, and a delay buffer can only make a register later still. So a port
+# register more than LIMIT ps after the mean at SS moves to the nearest other
+# leaf net behind the same clock gate that clocks a register within RADIUS um
+# of it within LIMIT ps of the mean, for up to three rounds. A register
+# moves once, and a leaf net takes registers only while it clocks fewer than
+# the largest number that the tree builder gave any leaf net, so that the
+# moves cannot load one leaf beyond the builder's own sizing and its slew.
 proc hasten_late_port_registers {clock limit radius} {
   set registers [port_registers]
   set reach [expr {$radius * 1000}]

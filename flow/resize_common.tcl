@@ -17,15 +17,12 @@ proc resize_route_args {} {
 }
 
 # Drivers of slew misses, sized up on their extracted wires
-# repair_design sized the partition's _25930_, an INVx1 at the far end of
-# 36 fF of wire to the port buffer of pool_data[545], up to an INVx2 and
-# left it, and that buffer's input read 348.6 ps against 320 ps at SS in
-# sign-off (run clean-13, commit 427f2fe). Sized on the same extracted wire, an
-# INVx2 gives 410 ps there and an INVx3 340 ps. Each driver of a slew miss
-# is therefore sized here first: to the smallest cell of its function and
-# flavour whose net is within the limit less MARGIN_PCT percent at every
-# pin, as the extraction gives it. A driver that no size brings there is
-# left as it was, for repair_design.
+# repair_design can size a weak driver at the far end of a long wire one
+# step up and take its net as repaired, where the extracted wire needs
+# several steps. So each driver of a slew miss is sized here first: to the
+# smallest cell of its function and flavour whose net is within the limit
+# less MARGIN_PCT percent at every pin, as the extraction gives it. A driver
+# that no size brings there is left as it was, for repair_design.
 proc net_slew_worst {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net] {

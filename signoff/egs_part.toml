@@ -104,8 +104,9 @@ files = ["tb/egs_part_tb.sv"]
 plusargs = ["+test=pooling +seed=21", "+test=resets +seed=22"]
 
 # Directed bench of the slice (tb/egs_reset_tb.sv): core resets that cut a
-# stream of corrected lookups, then a CORRECTED read; the spine's RTL around
-# the partition
+# stream of corrected lookups, then a CORRECTED read after each, with the
+# spine's RTL around the partition; the design's bench run core_reset makes
+# the same case with one 24-lookup bag of a corrected row per trial
 [[extra_bench]]
 top = "egs_reset_tb"
 files = ["rtl/egs_sync.sv", "rtl/egs_core_reset.sv", "rtl/egs_write_hold.sv", "rtl/egs_ingress.sv", "rtl/egs_sideband.sv", "rtl/egs_crossbar.sv", "rtl/egs_pool_pair_mux.sv", "rtl/egs_pool_arbiter.sv", "rtl/egs_pool_output.sv", "rtl/egs_regfile.sv", "rtl/egs_ahb_slave.sv", "rtl/egs_ahb_core.sv", "rtl/egs_top.sv", "tb/egs_reset_tb.sv"]

@@ -86,7 +86,8 @@ stage = "layout"
 reason = "scan flops and chains are inserted in the placed database, after synthesis"
 
 # Directed bench: core resets that cut a stream of corrected lookups, then a
-# CORRECTED read, which the design's bench does not make
+# CORRECTED read after each; the design's bench run core_reset makes the
+# same case with one 24-lookup bag of a corrected row per trial
 [[extra_bench]]
 top = "egs_reset_tb"
 files = ["tb/egs_reset_tb.sv"]

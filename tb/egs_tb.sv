@@ -535,7 +535,10 @@ module egs_tb;
       r = item.bag.row;
       ecc_decode(table_other[b][r], row, corrected, uncorrectable);
       other = pool_add('0, row, item.bag.mult, 1'b1);
-      if (out_data === item.bag.data) begin
+      if (out_data === item.bag.data && out_data === other) begin
+        // both rows give these sums (multiplicity 0), so the row stays in doubt unless they are one word
+        if (table_version[b][r] == item.bag.version && table_word[b][r] == table_other[b][r]) table_doubt[b][r] = 1'b0;
+      end else if (out_data === item.bag.data) begin
         if (table_version[b][r] == item.bag.version) table_doubt[b][r] = 1'b0;
       end else if (out_data === other) begin
         if (table_version[b][r] == item.bag.version) begin
@@ -2595,6 +2598,23 @@ module egs_tb;
       if (answers[AHB_OKAY] == 0 || answers[AHB_ERROR] == 0 || answers[AHB_LOST] != 0) begin
         fail($sformatf("bench: counter reads around a core reset gave %0d OKAY, %0d ERROR and %0d lost", answers[AHB_OKAY],
                        answers[AHB_ERROR], answers[AHB_LOST]));
+      end
+
+      // core resets that cut a bag of corrected lookups, so that a lookup at every stage is lost uncounted
+      for (int offset = 6; offset < 18; offset++) begin
+        int first;
+        int tag;
+        wait_quiet();
+        first = next_sample();
+        tag = new_tag(0);
+        for (int i = 0; i < 24; i++) begin
+          push_lookup(0, b, r, 1, i == 23, tag);
+        end
+        align_streams();
+        core_reset(first + offset, 4);
+        wait_core_reset_done();
+        wait_quiet();
+        check_registers();
       end
     end
     check_registers();

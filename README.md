@@ -57,7 +57,6 @@ Closed: the specification, the reference model, the RTL of both levels at full s
 Open (none of them a sign-off miss):
 
 - Mutant survivors: two long-counter mutants are caught by the counter's own test (`make counter-test`) but not by the design's benches; the order queue's reset value shows only on pool outputs that the specification leaves undefined; the access capture enable shows only under a fabric reset shorter than specified ([runs/mutants.rst](runs/mutants.rst)).
-- The design's bench run `core_reset` fails on the RTL with other seeds than its own, found by a probe over 64 seed and phase pairs: `+seed=606 +fab_phase_ps=1913` (lane 3 bag 0x79ec element 0 sum 0x000443, expected 0x0004ac, core edge 6319) and `+seed=1506 +fab_phase_ps=0` (lane 1 bag 0x2749 element 0 sum 0x0001fa, expected 0xfffdae, core edge 2361), both after core resets in the run; whether the bench's model or the RTL is wrong has not been found. The bench is locked by the specification, and its twelve runs pass.
 - The SRAM views are typical only, so every figure through the macros is an estimate, and the macros have no layout in the kit.
 - Sign-off DRC runs on sampled windows, LVS traces metal and vias to the cells' pins without device extraction, and the kit has no antenna rules.
 - The bumps of the IR analysis are assumed until the chip's bump map is known.
